@@ -151,9 +151,11 @@ code   phase     activity
 =====  ========  ==============================================================
 
 After READOUT the sequencer returns to IDLE and ``STATUS.FRAMES`` increments.
-From the start to the first readout beat takes N + 4 slots for the slots to
-close, plus at most 100 cycles. A frame of N slots is correlated at one slot
-word per cycle, with no stall, so the COUNT phase lasts exactly N cycles.
+The COUNT phase lasts from the start until the frame's last slot word has
+been correlated. The slot words themselves are correlated at one per cycle,
+with no stall, so a frame of N slots takes N cycles of correlation. From the
+start to the first readout beat takes N + 4 cycles for the slots to close,
+plus at most 100 cycles.
 
 4.3 Correlation
 ---------------
