@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------
+# corr_tile.toml
+# Sign-off configuration of the correlator tile
+# ------------------------------------------------------------------
+
+include = "signoff/corr_tile.limits.toml"
+design  = "designs/corr_tile.json"
+
+[files]
+synth = "build/corr_tile/1_synth.v"
+odb   = "build/corr_tile/final/corr_tile.odb"
+gds   = "build/corr_tile/final/corr_tile.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/corr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/corr_tile_shift.sdc"]
