@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------
+# Makefile
+# Correlator implementation flow, synthesis to placement and views
+# ----------------------------------------------------------------
+
+THREADS ?= 4
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all clean FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-image tile-check tile-views
+
+all: tile-place tile-image tile-check tile-views
+
+# ----------------------------------------------------------------
+# Stage rules
+# ----------------------------------------------------------------
+
+# Each stage output has a .sha256 file beside it that lists the hash of
+# every input. The list is rewritten only when it differs, so a stage
+# reruns when the content of an input changes and never on its date alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) build folder, $(2) stage name, $(3) command
+define run_stage
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "[$(2)] started"
+	@start=$$(date +%s); \
+	  $(3) > $(1)/logs/$(2).log 2>&1 || { tail -n 30 $(1)/logs/$(2).log; exit 1; }; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "[$(2)] $$seconds s"; \
+	  echo "$(2) $$seconds s, $(THREADS) threads" >> $(1)/logs/runtime.txt
+endef
+
+YOSYS    = yosys
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+KLAYOUT  = klayout -b
+
+# ----------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------
+
+TILE_DESIGN := flow/corr_tile
+TILE_BUILD  := build/corr_tile
+TILE_RTL    := rtl/corr_pkg.sv rtl/lib/corr_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+TILE_SDC    := $(sort $(wildcard constraints/corr_tile_*.sdc))
+TILE_ENV     = DESIGN_DIR=$(TILE_DESIGN) BUILD_DIR=$(TILE_BUILD)
+
+TILE_COMMON   := flow/scripts/platform.tcl $(TILE_DESIGN)/design.tcl
+TILE_OPENROAD := $(TILE_COMMON) flow/scripts/load.tcl
+
+# Synthesis
+
+$(TILE_BUILD)/1_synth.sha256: $(TILE_RTL) $(TILE_COMMON) $(TILE_DESIGN)/synth.tcl \
+    flow/yosys/synth.tcl flow/yosys/clock_gate_map.v FORCE
+	$(stamp)
+
+$(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/1_synth.sha256
+	@mkdir -p $(TILE_BUILD)/tmp
+	$(call run_stage,$(TILE_BUILD),1_synth,TMPDIR=$$PWD/$(TILE_BUILD)/tmp RTL_FILES="$(TILE_RTL)" \
+	  $(TILE_ENV) $(YOSYS) -c flow/yosys/synth.tcl)
+
+tile-synth: $(TILE_BUILD)/1_synth.v
+
+# Floorplan
+
+$(TILE_BUILD)/2_floorplan.sha256: $(TILE_BUILD)/1_synth.v $(TILE_OPENROAD) \
+    $(TILE_DESIGN)/floorplan.tcl $(TILE_DESIGN)/pins.tcl $(TILE_DESIGN)/pdn.tcl \
+    flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl FORCE
+	$(stamp)
+
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_floorplan.sha256
+	$(call run_stage,$(TILE_BUILD),2_floorplan,$(TILE_ENV) $(OPENROAD) flow/scripts/floorplan.tcl)
+
+tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
+
+# Placement
+
+$(TILE_BUILD)/3_1_global.sha256: $(TILE_BUILD)/2_floorplan.odb $(TILE_OPENROAD) $(TILE_SDC) \
+    $(TILE_DESIGN)/place.tcl flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl FORCE
+	$(stamp)
+
+$(TILE_BUILD)/3_1_global.odb: $(TILE_BUILD)/3_1_global.sha256
+	$(call run_stage,$(TILE_BUILD),3_1_global,$(TILE_ENV) $(OPENROAD) flow/scripts/global_place.tcl)
+
+$(TILE_BUILD)/3_2_repair.sha256: $(TILE_BUILD)/3_1_global.odb $(TILE_OPENROAD) $(TILE_SDC) \
+    $(TILE_DESIGN)/place.tcl flow/scripts/repair.tcl FORCE
+	$(stamp)
+
+$(TILE_BUILD)/3_2_repair.odb: $(TILE_BUILD)/3_2_repair.sha256
+	$(call run_stage,$(TILE_BUILD),3_2_repair,$(TILE_ENV) $(OPENROAD) flow/scripts/repair.tcl)
+
+$(TILE_BUILD)/3_place.sha256: $(TILE_BUILD)/3_2_repair.odb $(TILE_OPENROAD) $(TILE_SDC) \
+    $(TILE_DESIGN)/place.tcl flow/scripts/detail_place.tcl FORCE
+	$(stamp)
+
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/3_place.sha256
+	$(call run_stage,$(TILE_BUILD),3_place,$(TILE_ENV) $(OPENROAD) flow/scripts/detail_place.tcl)
+
+tile-place: $(TILE_BUILD)/3_place.odb
+
+# Layout picture
+
+$(TILE_BUILD)/reports/corr_tile_placed.sha256: $(TILE_BUILD)/3_place.odb \
+    flow/scripts/layout_image.py FORCE
+	$(stamp)
+
+$(TILE_BUILD)/reports/corr_tile_placed.png: $(TILE_BUILD)/reports/corr_tile_placed.sha256
+	$(call run_stage,$(TILE_BUILD),layout_image,$(KLAYOUT) -r flow/scripts/layout_image.py \
+	  -rd layout=$(TILE_BUILD)/3_place.def -rd flavours="L SL" -rd image=$@)
+
+tile-image: $(TILE_BUILD)/reports/corr_tile_placed.png
+
+# Floorplan and scan check, run every time
+
+tile-check: $(TILE_BUILD)/2_floorplan.odb $(TILE_BUILD)/3_place.odb
+	$(TILE_ENV) FLOORPLAN_DB=$(TILE_BUILD)/2_floorplan.odb PLACED_DB=$(TILE_BUILD)/3_place.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# Abstract and timing views for the top
+
+$(TILE_BUILD)/views/corr_tile.sha256: $(TILE_BUILD)/3_place.odb $(TILE_OPENROAD) \
+    flow/scripts/abstract.tcl FORCE
+	$(stamp)
+
+$(TILE_BUILD)/views/corr_tile.lef: $(TILE_BUILD)/views/corr_tile.sha256
+	$(call run_stage,$(TILE_BUILD),abstract,$(TILE_ENV) $(OPENROAD) flow/scripts/abstract.tcl)
+
+TILE_CORNERS := slow typical fast
+
+$(TILE_BUILD)/views/corr_tile_%.sha256: $(TILE_BUILD)/3_place.odb $(TILE_OPENROAD) $(TILE_SDC) \
+    flow/scripts/timing_model.tcl FORCE
+	$(stamp)
+
+# One corner per session, so that each view carries only its own corner.
+$(TILE_BUILD)/views/corr_tile_%.lib: $(TILE_BUILD)/views/corr_tile_%.sha256
+	$(call run_stage,$(TILE_BUILD),timing_model_$*,CORNER=$* $(TILE_ENV) $(OPENROAD) flow/scripts/timing_model.tcl)
+
+tile-views: $(TILE_BUILD)/views/corr_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/corr_tile_$(corner).lib)
+
+# ----------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------
+
+FORCE:
+
+clean:
+	rm -rf $(TILE_BUILD)

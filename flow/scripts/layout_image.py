@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------
+# layout_image.py
+# PNG of a placed DEF through KLayout
+# ----------------------------------------------------------------
+
+import os
+
+import pya
+
+platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+lef_dir = os.path.join(platform_dir, "lef")
+
+# ----------------------------------------------------------------
+# Technology and LEF
+# ----------------------------------------------------------------
+
+technology = pya.Technology()
+technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+
+# The technology names its LEF relative to the flow folder, so every LEF
+# is given here by its full path instead.
+lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
+for flavour in flavours.split():
+    lef_files.append(os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour))
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+
+# The cell macros name a GDS by FOREIGN. Without mode 1 KLayout leaves
+# them as empty ghost cells and draws only their names.
+options.lefdef_config.macro_resolution_mode = 1
+
+# ----------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------
+
+view = pya.LayoutView()
+view.load_layout(layout, options, technology.name)
+view.load_layer_props(os.path.join(platform_dir, "KLayout", "asap7.lyp"))
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("background-color", "#ffffff")
+view.max_hier()
+
+# Cell outlines and pins, the straps and the block pins
+colours = {
+    "235/0": 0x9a9a9a,
+    "19/0":  0x4a78c8,
+    "50/0":  0xd03030,
+    "60/0":  0xe09020,
+    "50/251": 0x000000,
+    "60/251": 0x000000,
+}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    source = properties.source.split("@")[0]
+    properties.visible = source in colours
+    if source in colours:
+        properties.fill_color = colours[source]
+        properties.frame_color = colours[source]
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
+view.zoom_fit()
+view.save_image(image, 1600, 1600)
+
+if not os.path.isfile(image):
+    raise RuntimeError("no picture written to " + image)

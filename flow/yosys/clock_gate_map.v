@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------
+// clock_gate_map.v
+// Maps the clock gate wrapper onto the ASAP7 ICG
+// ----------------------------------------------------------------
+
+module corr_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx2_ASAP7_75t_L _TECHMAP_REPLACE_ (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
