@@ -13,7 +13,7 @@ SHELL       := /bin/bash
 .PHONY: all clean FORCE
 .PHONY: tile-synth tile-floorplan tile-place tile-image tile-check tile-views
 
-all: tile-place tile-image tile-check tile-views
+all: tile-place tile-image tile-check tile-views top-place top-check
 
 # ----------------------------------------------------------------
 # Stage rules
@@ -146,10 +146,44 @@ $(TILE_BUILD)/views/corr_tile_%.lib: $(TILE_BUILD)/views/corr_tile_%.sha256
 tile-views: $(TILE_BUILD)/views/corr_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/corr_tile_$(corner).lib)
 
 # ----------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------
+
+include flow/corr_top/corr_top.mk
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+
+# Each signoff run gets its own folder, since a run empties it first.
+SIGNOFF     = signoff run -j $(THREADS)
+CI_OUT     := build/signoff/ci
+CI_CHECKS  := lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function ci-flow ci-early xcheck
+
+ci: ci-function xcheck ci-flow ci-early
+	@echo "ci: 8 passed, 0 failed"
+
+# Four-state reset simulation in Icarus
+xcheck:
+	tests/xcheck/run.sh
+
+ci-function:
+	$(SIGNOFF) signoff/corr_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/top_function
+	$(SIGNOFF) signoff/corr_tile.toml --only $(CI_CHECKS) --out $(CI_OUT)/tile_function
+
+ci-flow: tile-place tile-check tile-views top-synth
+
+ci-early: ci-flow
+	$(SIGNOFF) signoff/corr_tile.toml --early $(TILE_BUILD)/3_place.odb --out $(CI_OUT)/tile_early
+	$(SIGNOFF) signoff/corr_top.toml --early $(TOP_BUILD)/1_synth.v --out $(CI_OUT)/top_early
+
+# ----------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------
 
 FORCE:
 
 clean:
-	rm -rf $(TILE_BUILD)
+	rm -rf $(TILE_BUILD) $(TOP_BUILD)

@@ -67,13 +67,10 @@ set_output_delay {*}$outside -max $tile_scan_delay_ps $scan_outputs
 set_output_delay {*}$outside -min 0                   $scan_outputs
 
 # ----------------------------------------------------------------
-# Static tile number
+# Tile number
 # ----------------------------------------------------------------
 
+# tile_id is tied to a constant at the top, but it is timed like any
+# other broadcast input, so the hardened tile needs no exception.
 set_input_delay {*}$outside -max 450 [get_ports {tile_id[*]}]
 set_input_delay {*}$outside -min 0   [get_ports {tile_id[*]}]
-
-# tile_id is tied to a constant in each tile instance at the top and
-# never changes, so its paths into the reference bin select carry no
-# timing and are false.
-set_false_path -from [get_ports {tile_id[*]}]

@@ -22,3 +22,22 @@ sdc  = ["constraints/corr_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/corr_tile_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets of the tile
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4

@@ -30,6 +30,7 @@ module corr_tile
   // ----------------------------------------------------------------
 
   logic                                    in_valid;
+  logic [$clog2(CHANNELS)-1:0]             in_tile_id;
   logic [WORD_WIDTH-1:0]                   in_word;
   logic [READ_PORTS-1:0][OFFSET_WIDTH-1:0] in_offset;
   logic                                    in_dump_valid;
@@ -46,6 +47,7 @@ module corr_tile
   end
 
   always_ff @(posedge clk) begin
+    in_tile_id    <= tile_id;
     in_word       <= bcast_word;
     in_offset     <= bcast_offset;
     in_dump_index <= bcast_dump_index;
@@ -61,7 +63,7 @@ module corr_tile
   logic [2*BINS-1:0]     window;
 
   assign word    = in_valid ? in_word : '0;
-  assign ref_now = word[BINS*tile_id +: BINS];
+  assign ref_now = word[BINS*in_tile_id +: BINS];
 
   always_ff @(posedge clk) begin
     ref_prev <= ref_now;
