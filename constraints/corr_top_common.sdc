@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------
 # corr_top_common.sdc
-# Correlator top constraints shared by both modes
+# Correlator top constraints common to both modes
 # ----------------------------------------------------------------
 
 # Times in ps, capacitance in fF.

@@ -8,7 +8,7 @@ design  = "designs/corr_top.json"
 patience = 4
 
 [files]
-synth = "build/corr_top/synth/corr_top.v"
+synth = "build/corr_top/1_synth.v"
 odb   = "build/corr_top/final/corr_top.odb"
 gds   = "build/corr_top/final/corr_top.gds"
 
@@ -19,6 +19,16 @@ gds   = "build/corr_top/final/corr_top.gds"
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "corr_tile"
+lef  = "build/corr_tile/views/corr_tile.lef"
+gds  = "build/corr_tile/final/corr_tile.gds"
+lib  = { slow = "build/corr_tile/views/corr_tile_slow.lib", typical = "build/corr_tile/views/corr_tile_typical.lib", fast = "build/corr_tile/views/corr_tile_fast.lib" }
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
 
 [[mode]]
 name = "func"

@@ -37,7 +37,7 @@ proc instances_of {master_name} {
   return $found
 }
 
-proc shared_prefix {first second} {
+proc common_prefix {first second} {
   set length [expr {min([string length $first], [string length $second])}]
   set count 0
   while {$count < $length && [string index $first $count] eq [string index $second $count]} {
@@ -190,7 +190,7 @@ foreach sram $srams {
   set best_tile ""
   set best_length -1
   foreach tile $tiles {
-    set length [shared_prefix [$sram getName] [$tile getName]]
+    set length [common_prefix [$sram getName] [$tile getName]]
     if {$length > $best_length} {
       set best_length $length
       set best_tile $tile
