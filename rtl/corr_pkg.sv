@@ -6,7 +6,7 @@
 package corr_pkg;
 
   // Sizing
-  localparam int HISTORY_DEPTH = 24;
+  localparam int HISTORY_DEPTH = 18;
   localparam int OFFSET_WIDTH  = 5;
 
   // Data path shape

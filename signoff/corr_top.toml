@@ -37,3 +37,43 @@ sdc  = ["constraints/corr_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/corr_top_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------
+
+# Mode shift keeps the functional budgets of mode func.
+[[timing.port]]
+name     = "tag_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name      = "dma_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan ports shift at 100 MHz; in mode func they carry no data.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4
