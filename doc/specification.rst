@@ -22,9 +22,10 @@ the floorplan and the budgets that the implementation follows.
 ----------
 
 The sizing parameter is the history depth ``HISTORY_DEPTH`` (D), accepted
-from 16 to 32. It is set once, from the cell count of the first full
-synthesis, to bring the tile nearest its estimate of 28,000 cells. The chosen
-value and the counts behind it are recorded in the run records.
+from 16 to 32. It was set once, from trial syntheses and placements of the
+full tile at five depths, to bring the tile nearest its estimate of 28,000
+placed cells. D is 18, which places 27,947 cells, so read ports reach lags 0
+to 71.
 
 The main sizes are given in the following table.
 
@@ -216,9 +217,26 @@ sequencer, register block and readout are at the south-west, beside the
 
 The top's utilization is the instance area (tiles, SRAMs and standard cells)
 over the core area. The height is the stack of two tile rows, the central
-channel, two SRAM strips of 29 um (the SRAM's 28 um and 1 um of halo) and the
-core margins; the width is twice the height. The derived outline is recorded
-in the run records.
+channel, two SRAM strips and the core margins; the width is twice the
+height. The strips hold the SRAM's 28 um and its halo, and are widened until
+the utilization lands nearest 52%. The derivation is given in the following
+table.
+
+==========================  ==============================================
+item                        value
+==========================  ==============================================
+tile side T                 87.21 um (3,908 um2 of cells, 54.03% of the core)
+central channel             7.83 um
+SRAM strips                 2 x 37.26 um
+core margins                2 x 2.16 um
+die height                  2T + 7.83 + 74.52 + 4.32 = 261.09 um
+die width                   2 x 261.09 = 522.18 um
+utilization                 51.53% after placement (instance area over core)
+==========================  ==============================================
+
+The tile came out larger than the plan's estimate of 72 um, so the strips are
+wider than the plan's 29 um; the central channel stays under 8 um and the
+channels between tiles are 6.10 um.
 
 6 Clock tree
 ============

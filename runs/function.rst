@@ -1,0 +1,48 @@
+=====================================
+Function: bench, coverage and mutants
+=====================================
+
+The ten bench runs, coverage and mutants were run by sign-off on both levels
+with the RTL at D = 18 (``signoff run signoff/corr_top.toml --only
+lock,design,bench,coverage,mutants`` and the same for ``corr_tile``, whose
+bench is the top's with the tile at ``dut.g_tile[0].u_tile``).
+
+1 Results
+=========
+
+The results are given in the following table.
+
+=========  ===========================================================
+check      result
+=========  ===========================================================
+bench      all ten runs pass; 29 s of simulation; slots_per_cycle 1.0
+coverage   top: 99.6% of lines, 99.0% of branches
+mutants    passed at both levels, with the survivors below
+=========  ===========================================================
+
+The two lines that no run reaches are the saturation arm of the bank's add
+(a counter cannot reach 2^32 - 1 within one frame of fewer than 2^24 slots)
+and the default arm of the sequencer's phase case.
+
+2 Surviving mutants
+===================
+
+Each survivor is listed with what a test would need to catch it.
+
+=======  =================================================================  =====================================================================
+level    mutant                                                             why the top-level bench cannot see it
+=======  =================================================================  =====================================================================
+top      ``u_reg_file.request_new`` inverted as the load condition of       The request bus is held from before the toggle leaves ``cfg_clk``
+         the access address                                                 until the acknowledge, so loading it on every other cycle takes the
+                                                                            same value. No sequence at the ports tells the two apart.
+tile     ``in_valid`` stuck at 1 out of reset                               The top drives zero words whenever ``bcast_valid`` is low, so the
+                                                                            tile's own gating of invalid words is not exercised. Only a bench
+                                                                            of the tile alone, driving words with the valid bit low, catches it.
+tile     ``dump_stage_valid`` reset to 1                                    One spurious dump in the first cycle after reset falls inside the
+                                                                            clearing pass, whose dumps the banks discard.
+tile     write pointer reset to 16 instead of 0                             The history is circular, so its starting entry cannot be seen.
+=======  =================================================================  =====================================================================
+
+The tile survivors call for a bench of the tile alone (a second bench under
+sign-off's ``[[extra_bench]]``), written from the tile's contract in the
+design specification. It has not been written yet.
