@@ -58,13 +58,14 @@ TILE_OPENROAD := $(TILE_COMMON) flow/scripts/load.tcl
 
 # Synthesis
 
+# yosys-abc hangs when TERM is unset and TMPDIR is a long path, as in a CI
+# checkout, so each synthesis run gets a short temporary folder of its own.
 $(TILE_BUILD)/1_synth.sha256: $(TILE_RTL) $(TILE_COMMON) $(TILE_DESIGN)/synth.tcl \
     flow/yosys/synth.tcl flow/yosys/clock_gate_map.v FORCE
 	$(stamp)
 
 $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/1_synth.sha256
-	@mkdir -p $(TILE_BUILD)/tmp
-	$(call run_stage,$(TILE_BUILD),1_synth,TMPDIR=$$PWD/$(TILE_BUILD)/tmp RTL_FILES="$(TILE_RTL)" \
+	$(call run_stage,$(TILE_BUILD),1_synth,TMPDIR=$$(mktemp -d /tmp/corr_synth.XXXXXX) RTL_FILES="$(TILE_RTL)" \
 	  $(TILE_ENV) $(YOSYS) -c flow/yosys/synth.tcl)
 
 tile-synth: $(TILE_BUILD)/1_synth.v

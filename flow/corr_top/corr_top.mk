@@ -33,8 +33,7 @@ $(TOP_BUILD)/1_synth.sha256: $(TOP_RTL) $(TOP_COMMON) $(TOP_DESIGN)/synth.tcl \
 	$(stamp)
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.sha256
-	@mkdir -p $(TOP_BUILD)/tmp
-	$(call run_stage,$(TOP_BUILD),1_synth,TMPDIR=$$PWD/$(TOP_BUILD)/tmp RTL_FILES="$(TOP_RTL)" \
+	$(call run_stage,$(TOP_BUILD),1_synth,TMPDIR=$$(mktemp -d /tmp/corr_synth.XXXXXX) RTL_FILES="$(TOP_RTL)" \
 	  $(TOP_ENV) $(YOSYS) -c $(TOP_DESIGN)/black_boxes.tcl)
 
 top-synth: $(TOP_BUILD)/1_synth.v
