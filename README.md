@@ -19,7 +19,8 @@ listed in `signoff/pending`.
 
 The targets are compared with the measured results in the following table.
 Every figure comes from the run named beside it (run numbers refer to
-`runs/runs.rst`), on the RTL and flow of the commit that added this table.
+`runs/runs.rst`), made on the RTL and flow of commit `e5015a5`; later commits
+changed neither.
 
 | target | specification | measured | run |
 |---|---|---|---|
