@@ -43,6 +43,17 @@ tile     ``dump_stage_valid`` reset to 1                                    One 
 tile     write pointer reset to 16 instead of 0                             The history is circular, so its starting entry cannot be seen.
 =======  =================================================================  =====================================================================
 
-The tile survivors call for a bench of the tile alone (a second bench under
-sign-off's ``[[extra_bench]]``), written from the tile's contract in the
-design specification. It has not been written yet.
+A bench of the tile alone (``tb/corr_tile_tb.sv``, run by sign-off as an
+extra bench of ``corr_tile``) was then written from the tile's contract in
+the design specification. It drives random words with the valid bit low and
+resets in mid-traffic. With it, a second mutant run of the tile
+(``signoff run signoff/corr_tile.toml --only design,bench,coverage,mutants``)
+caught all but the write pointer's reset value, whose single-bit changes stay
+inside the circular buffer and change no output. That run read::
+
+    PASS  mutants      2 of 2 items passed, 226 s
+            note: survivor 107 (control): rtl/tile/corr_history.sv:30: bit 4 of a constant inverted in 'write_pointer <= '0;'
+
+The tile bench does not check ``dump_index`` and ``dump_count`` while
+``dump_valid`` is low, nor scan, and it was seen to fail on a copy of the tile
+without the valid gate of the effective word (7,606 errors in one run).

@@ -41,3 +41,15 @@ input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
+
+# ------------------------------------------------------------------
+# Bench of the tile alone
+# ------------------------------------------------------------------
+
+# Drives words with the valid bit low and resets in mid-traffic, which
+# the top never does.
+[[extra_bench]]
+top       = "corr_tile_tb"
+files     = ["tb/corr_tile_model_pkg.sv", "tb/corr_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=garbage +seed=11", "+test=resets +seed=12", "+test=garbage +seed=13"]
