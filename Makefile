@@ -161,14 +161,18 @@ SIGNOFF     = signoff run -j $(THREADS)
 CI_OUT     := build/signoff/ci
 CI_CHECKS  := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-early xcheck
+.PHONY: ci ci-function ci-flow ci-early xcheck tile-scan
 
-ci: ci-function xcheck ci-flow ci-early
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-function xcheck ci-flow tile-scan ci-early
+	@echo "ci: 9 passed, 0 failed"
 
 # Four-state reset simulation in Icarus
 xcheck:
 	tests/xcheck/run.sh
+
+# Shift through both chains of the placed tile netlist
+tile-scan: $(TILE_BUILD)/3_place.odb
+	tests/scan/run.sh $(TILE_BUILD)/3_place.v corr_tile
 
 ci-function:
 	$(SIGNOFF) signoff/corr_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/top_function

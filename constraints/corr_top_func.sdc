@@ -26,15 +26,20 @@ source constraints/corr_top_common.sdc
 # Scan ports
 # ----------------------------------------------------------------
 
-# The scan ports carry no traffic in this mode. They are held to the
-# clock of their chain with no outside delay, so that every path from
-# or to them stays timed without an exception.
+# The scan ports carry no traffic in this mode. They keep a budget of
+# their chain's clock (the readout's on clk, the register port's on
+# cfg_clk), so that every path from or to them stays timed without an
+# exception.
 set compute_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set compute_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set register_scan_in  [get_ports {scan_in[8]}]
 set register_scan_out [get_ports {scan_out[8]}]
 
-set_input_delay  {*}$compute_reference  0 $compute_scan_in
-set_output_delay {*}$compute_reference  0 $compute_scan_out
-set_input_delay  {*}$register_reference 0 $register_scan_in
-set_output_delay {*}$register_reference 0 $register_scan_out
+set_input_delay  {*}$compute_reference  -max 425  $compute_scan_in
+set_input_delay  {*}$compute_reference  -min 0    $compute_scan_in
+set_output_delay {*}$compute_reference  -max 425  $compute_scan_out
+set_output_delay {*}$compute_reference  -min 0    $compute_scan_out
+set_input_delay  {*}$register_reference -max 5000 $register_scan_in
+set_input_delay  {*}$register_reference -min 0    $register_scan_in
+set_output_delay {*}$register_reference -max 5000 $register_scan_out
+set_output_delay {*}$register_reference -min 0    $register_scan_out

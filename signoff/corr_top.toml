@@ -60,7 +60,8 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# Scan ports shift at 100 MHz; in mode func they carry no data.
+# Scan ports shift at 100 MHz; in mode func they carry no data and keep
+# the readout's budget.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
@@ -70,8 +71,8 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name    = "*"
