@@ -18,6 +18,10 @@ scripts/check_floorplan_top.py     a tag pin moved south; M9 removed from the   
                                    grid; ``clk`` moved from the corner
 tests/xcheck/run.sh                RTL copy without the reset of ``dma_valid``      ``XCHECK FAIL dma_valid is x at 6601 ps``
 tests/xcheck/run.sh                ``iverilog`` missing from PATH                   ``XCHECK FAIL iverilog not found``, exit 1
+tests/scan/run.sh                  tile netlist with one scan input tied to 0       ``chain 0  SCAN FAIL input pattern not seen at
+                                                                                    the output in 3730 cycles``, exit 1
+tests/scan/run.sh                  tile netlist with one flop skipped by the chain  ``SCAN FAIL chains hold 3429 of 3430 scan
+                                                                                    flops``, exit 1
 tile flow, constraint guard        an SDC naming a port that does not exist         the placement stage stopped
 =================================  ===============================================  ==============================================
 

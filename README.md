@@ -34,6 +34,7 @@ changed neither.
 | top utilization, 2:1 | 52% | 51.53% after placement, 522.18 x 261.09 um | run 6 |
 | tile channels | at most 12 um | 6.10 um, central channel 7.83 um | run 6 |
 | throughput | 1.0 slot word a cycle | 1.0 (`bench_slots_per_cycle`) | bench, test=workload |
+| scan | full scan, chains within one clock domain | tile: 3,430 scan flops in two chains of 1,715, shift simulation passes; top: flops swapped, chains not stitched | run 5, `make tile-scan` |
 | register file | no SRAM or latch arrays | flip-flops and 18 clock gates only | run 5 |
 | SLVT share | at most 28% a level | 0% at both levels | runs 5 and 6 |
 | clock insertion, skew | at most 595 ps, 100 ps | no clock tree yet | - |
@@ -73,8 +74,8 @@ The test command, which CI runs, is:
 
 It runs the specification lock, the design description, the ten bench runs,
 coverage and mutants on both levels, the four-state reset simulation, the
-tile flow through placement with its floorplan and scan check, the tile's
-abstract and timing views, the top's synthesis, and `signoff run --early` on
+tile flow through placement with its floorplan and scan check, the scan
+shift simulation of the placed tile, the tile's abstract and timing views, the top's synthesis, and `signoff run --early` on
 both levels.
 
 Other targets:
@@ -85,6 +86,7 @@ Other targets:
 | `make tile-check`, `make top-check` | floorplan and scan checks of the placed level |
 | `make tile-views` | the tile's abstract LEF and Liberty per corner for the top |
 | `make xcheck` | four-state reset simulation |
+| `make tile-scan` | scan shift simulation through both chains of the placed tile |
 | `make all` | every level through placement, with the checks |
 
 A stage reruns when the content of one of its inputs changes. `build/` may be
