@@ -18,4 +18,5 @@ no.   run                                   stage       WNS      TNS      hold  
                                                         +151 ps
 5     tile D=18, tile_id registered         placement   +90.6    0        -     -         -    3,778 um2    tile_trial_synthesis.rst
 6     top, tile views of run 5              placement   +55.6    0        -     -         -    3,929 um2    top_trial_placement.rst
+7     top, scan ports budgeted in func      placement   +8.6     0        -     -         -    3,931 um2    top_trial_placement.rst
 ====  ====================================  ==========  =======  =======  ====  ========  ===  ===========  ==============================

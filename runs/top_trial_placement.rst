@@ -45,7 +45,22 @@ Setup at SS with 5% OCV and 28 ps of uncertainty, ideal clocks, read::
     total negative slack                0.0 ps
 
 The worst paths are the AND of the eight banks' last-write flags, which
-spans the die, and ``dma_ready`` into the readout's credit logic. The figure
+spans the die, and ``dma_ready`` into the readout's credit logic.
+
+A second run (run 7) gave the scan ports a budget of 425 ps in mode func,
+after the early sign-off run had rejected ports with no outside delay. Its
+worst paths are the scan ports themselves, which run across the die from the
+south edge to the tiles' scan pins with no register between, because the
+top's own chains are not stitched yet::
+
+    8.62  scan_in[7] -> g_tile[7].u_tile
+    10.21 g_tile[3].u_tile -> scan_out[3]
+    10.76 scan_in[3] -> g_tile[3].u_tile
+
+The report lists the five worst paths of each group only, so the margin of
+the functional paths in this run was not read. Stitching the top's own
+flip-flops into chains 0 to 7 will put a register near each tile's scan
+pins. The figure
 rests on the SRAM's typical-only view (10% derate) and on a tile view
 without a clock tree, so it is an estimate.
 

@@ -19,24 +19,24 @@ listed in `signoff/pending`.
 
 The targets are compared with the measured results in the following table.
 Every figure comes from the run named beside it (run numbers refer to
-`runs/runs.rst`), made on the RTL and flow of commit `e5015a5`; later commits
-changed neither.
+`runs/runs.rst`), made on the RTL of commit `e5015a5`; run 7 adds the scan port budgets of
+commit `78f55aa`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup at SS with 5% OCV | 943 ps | tile +90.6 ps, top +55.6 ps slack at placement, ideal clocks (estimate) | runs 5 and 6 |
+| compute clock, setup at SS with 5% OCV | 943 ps | tile +90.6 ps, top +8.6 ps slack at placement, ideal clocks (estimate) | runs 5 and 7 |
 | hold at SS and FF | no negative slack | not measured | - |
 | tile cells | about 28,000 | 27,947 placed (D = 18) | run 5 |
-| top cells | about 17,000 | 22,222 placed | run 6 |
-| all placed cells | about 241,000 | 245,798 | runs 5 and 6 |
+| top cells | about 17,000 | 22,225 placed | run 7 |
+| all placed cells | about 241,000 | 245,801 | runs 5 and 7 |
 | history depth | 16 to 32, nearest 28,000 cells | 18 | run 4 |
 | tile utilization, square | 54% | 54.03% at floorplan, 87.21 um square | run 5 |
-| top utilization, 2:1 | 52% | 51.53% after placement, 522.18 x 261.09 um | run 6 |
-| tile channels | at most 12 um | 6.10 um, central channel 7.83 um | run 6 |
+| top utilization, 2:1 | 52% | 51.53% after placement, 522.18 x 261.09 um | run 7 |
+| tile channels | at most 12 um | 6.10 um, central channel 7.83 um | run 7 |
 | throughput | 1.0 slot word a cycle | 1.0 (`bench_slots_per_cycle`) | bench, test=workload |
 | scan | full scan, chains within one clock domain | tile: 3,430 scan flops in two chains of 1,715, shift simulation passes; top: flops swapped, chains not stitched | run 5, `make tile-scan` |
 | register file | no SRAM or latch arrays | flip-flops and 18 clock gates only | run 5 |
-| SLVT share | at most 28% a level | 0% at both levels | runs 5 and 6 |
+| SLVT share | at most 28% a level | 0% at both levels | runs 5 and 7 |
 | clock insertion, skew | at most 595 ps, 100 ps | no clock tree yet | - |
 | static IR drop | 0.4% tile, 1.6% top | not measured | - |
 | per-port timing of the eight read ports | met in every tile | not measured | - |
