@@ -15,8 +15,11 @@ proc iterm_xy {iterm} {
   return [list [microns $x] [microns $y]]
 }
 
+# A net takes the name of its driver with _net appended. A net named like
+# an instance loses its parasitics in the SPEF, whose reader takes each
+# node name:index of that net for a pin of the instance.
 proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -287,9 +290,13 @@ foreach iterm $sink_pins {
   dict lappend region_sinks [region_of $x $y] $iterm
 }
 
-# Trunk and H nets with their drivers' places
+# Regions hang on the trunk or the root of the H, never on the nodes
+# that drive the tile pins, so that the tiles' arrival does not move with
+# the registers' load. Each region takes the nearest of those nets
+# through a tap buffer of its own beside the net's driver, which keeps
+# the long wire to the region off the trunk.
 set taps {}
-foreach net [lrange $trunk_nets 1 end] {
+foreach net [lrange $trunk_nets 1 [expr {$segments + 1}]] {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
       lappend taps [list $net {*}[iterm_xy $iterm]]
@@ -298,6 +305,7 @@ foreach net [lrange $trunk_nets 1 end] {
 }
 
 set region_roots {}
+set tap_count 0
 dict for {region pins} [lsort -stride 2 -index 0 $region_sinks] {
   set xs [lmap iterm $pins {lindex [iterm_xy $iterm] 0}]
   set ys [lmap iterm $pins {lindex [iterm_xy $iterm] 1}]
@@ -312,11 +320,17 @@ dict for {region pins} [lsort -stride 2 -index 0 $region_sinks] {
     if {$distance < $best} {
       set best $distance
       set tap $net
+      set tap_x $x
+      set tap_y $y
     }
   }
+  set tap_net [new_clock_net clock_tap_$region]
+  set branch_tap($region) [add_buffer clock_tap_$region $clock_root_buffer \
+    [expr {$tap_x + 2.0 + 1.2 * $tap_count}] [expr {$tap_y + $row_height}] $tap $tap_net]
+  incr tap_count
 
   set net  [new_clock_net clock_register_$region]
-  set root [add_buffer clock_register_${region}_root $clock_root_buffer $centre_x $centre_y $tap $net]
+  set root [add_buffer clock_register_${region}_root $clock_root_buffer $centre_x $centre_y $tap_net $net]
   foreach iterm $pins {
     $iterm disconnect
     $iterm connect $net
@@ -463,15 +477,13 @@ proc driver_of {net} {
 
 # Each branch is a buffer whose input takes a chain of delay buffers,
 # the flops below it, and the pins whose mean arrival plus an offset is
-# its target. All branches are stepped at once, and every figure is read
-# again after each timing update, since a moved tap loads the trunk. A
-# branch that arrives late without delay buffers, and may move, shifts
-# one trunk stage upstream to the net that feeds its tap's driver, in the
-# first rounds only, because a moved tap shifts the tile pins too. One
-# that overshoots gives back its last delay buffer, and after those
-# rounds it stays so.
+# its target. All branches are stepped at once, so each round needs one
+# timing update. A region that arrives late without delay buffers moves
+# its tap buffer's input one trunk stage upstream, to the input of the
+# driver beside it. A branch that overshoots gives back its last delay
+# buffer and stays so.
 proc balance {names} {
-  global branch_inst branch_flops branch_reference branch_offset branch_movable
+  global branch_inst branch_flops branch_reference branch_offset branch_tap
   global branch_delays branch_step branch_settled
   foreach name $names {
     unset -nocomplain branch_settled($name)
@@ -499,17 +511,16 @@ proc balance {names} {
         odb::dbNet_destroy $net
         $input connect $feed
         incr branch_delays($name) -1
-        if {$round >= $::register_tap_rounds} {
-          set branch_settled($name) 1
-        }
+        set branch_settled($name) 1
         incr changed
         continue
       }
-      if {$shortfall < -$half_step && $branch_movable($name) && $round < $::register_tap_rounds} {
-        set upstream [[[driver_of [$input getNet]] findITerm A] getNet]
+      if {$shortfall < -$half_step && [info exists branch_tap($name)]} {
+        set tap_input [$branch_tap($name) findITerm A]
+        set upstream [[[driver_of [$tap_input getNet]] findITerm A] getNet]
         if {$upstream in [lrange $::trunk_nets 1 end]} {
-          $input disconnect
-          $input connect $upstream
+          $tap_input disconnect
+          $tap_input connect $upstream
           incr changed
         }
         continue
@@ -578,7 +589,6 @@ dict for {region root} $region_roots {
   set branch_flops($name)     $ungated
   set branch_reference($name) $gated
   set branch_offset($name)    0.0
-  set branch_movable($name)   0
   lappend inner $name
 }
 balance $inner
@@ -598,7 +608,6 @@ dict for {region root} $region_roots {
   set branch_flops($region)     [flops_below [[$root findITerm Y] getNet]]
   set branch_reference($region) $tile_clock_pins
   set branch_offset($region)    $tile_insertion_ps
-  set branch_movable($region)   1
   if {![llength $branch_flops($region)]} {
     error "cts: region $region holds no flops"
   }
@@ -610,8 +619,8 @@ puts [format "cts: tile pins %.1f ps, target %.1f ps" [mean_arrival $tile_clock_
 foreach region $outer {
   set arrivals [lmap pin $branch_flops($region) {get_property $pin arrival_max_rise}]
   set root [dict get $region_roots $region]
-  puts [format "cts: region %-10s %5d flops, %2d delay buffers, on %s, %.1f to %.1f ps, mean %.1f ps" \
-    $region [llength $arrivals] $branch_delays($region) [[[$root findITerm A] getNet] getName] \
+  puts [format "cts: region %-10s %5d flops, %2d delay buffers, tap on %s, %.1f to %.1f ps, mean %.1f ps" \
+    $region [llength $arrivals] $branch_delays($region) [[[$branch_tap($region) findITerm A] getNet] getName] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $branch_flops($region)]]
 }
 

@@ -47,25 +47,28 @@ timing_summary $repair_report "after global routing, mode func"
 # ----------------------------------------------------------------
 
 # Nets that run round the tiles come out longer than their placement
-# estimate, so repair can be needed here. The incremental reroute of the
-# changed nets stopped with GRT-0228 (an edge usage of 65535) on this
-# design, so the whole design is routed again instead.
-set setup_short [expr {[worst_slack -max] < 0}]
-set hold_short  [expr {[worst_slack -min] < 0}]
-if {$setup_short || $hold_short} {
-  if {$setup_short} {
-    repair_timing -setup -setup_margin $repair_setup_margin_ps
-  }
-  if {$hold_short} {
-    repair_timing -hold -hold_margin $repair_hold_margin_ps
-  }
-  detailed_placement
-  check_placement -verbose
+# estimate, so slew and timing are repaired again here. Both modes hold
+# the scan enable constant, which repair_design skips, so its case is
+# lifted meanwhile. The incremental reroute of the changed nets stopped
+# with GRT-0228 (an edge usage of 65535) on this design, so the whole
+# design is routed again instead.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+read_constraints $sdc_func
+estimate_parasitics -global_routing
 
-  route_all $report_dir/5_1_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  timing_summary $repair_report "after repair, mode func"
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $repair_setup_margin_ps
 }
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $repair_hold_margin_ps
+}
+detailed_placement
+check_placement -verbose
+
+route_all $report_dir/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+timing_summary $repair_report "after repair, mode func"
 
 # ----------------------------------------------------------------
 # Database

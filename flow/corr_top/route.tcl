@@ -29,9 +29,13 @@ set trunk_ndr_factor  2
 # ----------------------------------------------------------------
 
 # The top's flops are balanced against the tile's flops, which see the
-# trunk's arrival at the tile pin plus the tile's own insertion delay,
-# read from the max_clock_tree_path of the tile's slow view.
-set tile_insertion_ps     [tile_clock_insertion slow]
+# trunk's arrival at the tile pin plus the tile's own insertion delay.
+# That delay is taken midway between the min and max clock tree paths of
+# the tile's slow view, so that the top's flops centre on the spread of
+# the tile's flops, which keeps both the flat skew and the latest flop
+# short. Balanced to the max path, the latest top flop reached 598 ps at
+# global route against the 595 ps limit.
+set tile_insertion_ps [expr {([tile_clock_insertion slow min] + [tile_clock_insertion slow max]) / 2.0}]
 
 # Delay buffers ahead of each region's root. The first round assumes
 # the longest step, which exceeds a BUFx2 stage at SS, so that no region
@@ -41,7 +45,6 @@ set register_delay_buffer      BUFx2_ASAP7_75t_L
 set register_delay_step_ps     25.0
 set register_delay_step_min_ps 8.0
 set register_delay_rounds  16
-set register_tap_rounds    3
 set register_delay_limit   32
 
 # ----------------------------------------------------------------

@@ -25,7 +25,7 @@ options = technology.load_layout_options
 lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
 for flavour in flavours.split():
     lef_files.append(os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour))
-lef_files += macro_lefs.split()
+lef_files += [os.path.abspath(path) for path in macro_lefs.split()]
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
