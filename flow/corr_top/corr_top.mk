@@ -7,7 +7,7 @@
 # tool commands and FORCE target it uses.
 
 .PHONY: top-synth top-floorplan top-place top-check
-.PHONY: top-cts top-route top-final top-gds top-views top-image-routed top-scan
+.PHONY: top-cts top-route top-eco top-final top-gds top-views top-image-routed top-scan
 
 TOP_DESIGN := flow/corr_top
 TOP_BUILD  := build/corr_top
@@ -157,17 +157,47 @@ $(TOP_BUILD)/5_2_droute.odb: $(TOP_BUILD)/5_2_droute.sha256
 top-route: $(TOP_BUILD)/5_2_droute.odb $(TOP_BUILD)/reports/5_1_groute_timing.txt
 
 # ----------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------
+
+# Mode func, then mode shift, each on parasitics extracted from the
+# database before it. A mode that meets timing passes the database
+# through, and its parasitics then serve the next mode as they are.
+TOP_ECO = $(TOP_ENV) $(OPENROAD)
+
+$(TOP_BUILD)/5_3_eco.sha256: $(TOP_BUILD)/5_2_droute.odb $(TOP_ROUTE) \
+    flow/scripts/extract.tcl flow/scripts/eco.tcl FORCE
+	$(stamp)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.sha256
+	$(call run_stage,$(TOP_BUILD),5_3_eco,{ \
+	  DATABASE=$(TOP_BUILD)/5_2_droute.odb SPEF=$(TOP_BUILD)/5_2_droute.spef \
+	    $(TOP_ECO) flow/scripts/extract.tcl && \
+	  MODE=func INPUT=$(TOP_BUILD)/5_2_droute.odb OUTPUT=$(TOP_BUILD)/5_3_eco_func.odb \
+	    SPEF=$(TOP_BUILD)/5_2_droute.spef $(TOP_ECO) flow/scripts/eco.tcl && \
+	  if cmp -s $(TOP_BUILD)/5_2_droute.odb $(TOP_BUILD)/5_3_eco_func.odb; then \
+	    cp $(TOP_BUILD)/5_2_droute.spef $(TOP_BUILD)/5_3_eco_func.spef; \
+	  else \
+	    DATABASE=$(TOP_BUILD)/5_3_eco_func.odb SPEF=$(TOP_BUILD)/5_3_eco_func.spef \
+	      $(TOP_ECO) flow/scripts/extract.tcl; fi && \
+	  MODE=shift INPUT=$(TOP_BUILD)/5_3_eco_func.odb OUTPUT=$@ \
+	    SPEF=$(TOP_BUILD)/5_3_eco_func.spef $(TOP_ECO) flow/scripts/eco.tcl; })
+
+top-eco: $(TOP_BUILD)/5_3_eco.odb
+
+# ----------------------------------------------------------------
 # Fill, final database, netlists and parasitics
 # ----------------------------------------------------------------
 
 TOP_FINAL := $(TOP_BUILD)/final/corr_top
 
-$(TOP_FINAL).sha256: $(TOP_BUILD)/5_2_droute.odb $(TOP_COMMON) flow/scripts/load.tcl \
+$(TOP_FINAL).sha256: $(TOP_BUILD)/5_3_eco.odb $(TOP_COMMON) flow/scripts/load.tcl \
     $(TOP_DESIGN)/route.tcl flow/scripts/final.tcl FORCE
 	$(stamp)
 
 $(TOP_FINAL).odb: $(TOP_FINAL).sha256
-	$(call run_stage,$(TOP_BUILD),6_final,$(TOP_ENV) $(OPENROAD) flow/scripts/final.tcl)
+	$(call run_stage,$(TOP_BUILD),6_final,ROUTED_DATABASE=$(TOP_BUILD)/5_3_eco.odb \
+	  $(TOP_ENV) $(OPENROAD) flow/scripts/final.tcl)
 
 $(TOP_BUILD)/reports/6_final_timing.sha256: $(TOP_FINAL).odb $(TOP_ROUTE) $(TOP_TIMING) FORCE
 	$(stamp)

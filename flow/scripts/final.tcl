@@ -6,9 +6,17 @@
 source flow/scripts/load.tcl
 source $design_dir/route.tcl
 
+# A level whose routed database was repaired afterwards names it in
+# ROUTED_DATABASE; otherwise the detailed route's is read.
+if {[info exists ::env(ROUTED_DATABASE)]} {
+  set routed_database $::env(ROUTED_DATABASE)
+} else {
+  set routed_database $build_dir/5_2_droute.odb
+}
+
 read_physical
 read_timing typical
-read_db $build_dir/5_2_droute.odb
+read_db $routed_database
 
 # ----------------------------------------------------------------
 # Placement and supplies
