@@ -7,6 +7,11 @@ source flow/scripts/load.tcl
 source $design_dir/place.tcl
 source $design_dir/route.tcl
 
+# Slew repair at global route: the longest wire a driver takes, and the
+# share of the slew and capacitance limits kept free.
+set groute_max_wire_length_um 80
+set groute_slew_margin_pct    20
+
 set ::clock_tree_built 1
 load_stage {slow fast} $build_dir/4_cts.odb $sdc_func
 set_dont_use $place_dont_use
@@ -52,8 +57,14 @@ timing_summary $repair_report "after global routing, mode func"
 # lifted meanwhile. The incremental reroute of the changed nets stopped
 # with GRT-0228 (an edge usage of 65535) on this design, so the whole
 # design is routed again instead.
+#
+# The extracted routes of nets across the tile rows came out 100 to 190 um
+# long behind BUFx2 and BUFx3, with slews up to 456 ps against 320 ps at
+# SS, where global routing had estimated 347 ps at most. So long wires are
+# split here, and slew and capacitance keep a margin.
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -max_wire_length $groute_max_wire_length_um \
+  -slew_margin $groute_slew_margin_pct -cap_margin $groute_slew_margin_pct
 read_constraints $sdc_func
 estimate_parasitics -global_routing
 
