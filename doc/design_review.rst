@@ -30,7 +30,7 @@ R6     "Current and previous slot" gives negative lags or misses       minor    
 R7     The readout wait counted from the sequencer, so the first read  minor     The readout starts on a matched-delay flag from the bank write        test=edges (frame lengths 1 to 191)
        could precede the last write                                              stages
 R8     The platform's SRAM model ORs each write into the old word      minor     The project's own model with a plain masked write and unknown data    test=edges (back-to-back frames); gate-level
-                                                                                 on a same-address read and write                                      runs from random SRAM contents (not yet run)
+                                                                                 on a same-address read and write                                      runs: sign-off gatesim (run 14)             
 R9     A throughput figure from the design's own counters is 1.0 by    minor     The figure is computed from lag-0 counts at the ports over the        test=workload
        construction                                                              cycles that the bench saw
 R10    Tags near the frame edges were judged by arrival phase          minor     Each tag is judged by its slot number                                 test=edges
@@ -55,3 +55,7 @@ and register tree gave 549.7 ps and 78.4 ps of skew at SS with placement
 parasitics (run 10); the extracted figure waits for the routed top. The stock platform's
 10 um macro halo does not fit the 29 um SRAM strips, so the flow sets its own
 halos.
+
+Finding R8 at gate level: sign-off's gatesim passed on the final netlist of
+run 14, started from three random states and from all ones. Whether its
+random start reaches the array of the SRAM model was not checked.

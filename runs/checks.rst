@@ -97,3 +97,51 @@ cell-report     tile database with every third LVT cell turned      ``FAIL: corr
 Flat timing with extracted parasitics of both levels, the flat clock report
 across tiles and top, and the cell report of the top's final database have not
 run.
+
+The routed top (run 14)
+=======================
+
+On the final views of both levels of run 14 (``make flat-timing
+clock-report cell-report THREADS=2``, the default ``CHECK_STAGE=final``),
+the sessions that had finished when this record was written gave the
+following. The flat timing sessions take about four minutes each; those not
+listed had not finished and are not claimed.
+
+========================  ===========  ===========  ==================
+flat timing session       setup (ps)   hold (ps)    worst read port
+========================  ===========  ===========  ==================
+mode func, slow           +32.7        +22.2        +36.0 ps
+mode func, typical        +144.0       +14.4        +20.4 ps
+mode func, fast           +200.4       +7.8         +11.9 ps
+mode shift, slow          +404.0       +22.2        +36.0 ps
+mode shift, typical       +524.6       +14.4        +20.4 ps
+========================  ===========  ===========  ==================
+
+Each of these five printed FLAT TIMING PASS. The read-port column is the
+worst slack of a path through any of the eight read ports of any tile
+instance.
+
+=========  ================  ===================  =====================
+corner     insertion max     skew, tiles and top  verdict
+=========  ================  ===================  =====================
+slow       512.0 ps          103.0 ps             CLOCK REPORT FAIL
+typical    401.5 ps          82.5 ps              CLOCK REPORT PASS
+fast       340.4 ps          78.1 ps              CLOCK REPORT PASS
+=========  ================  ===================  =====================
+
+The skew at SS misses the 100 ps limit by 3.0 ps. The earliest clock pins
+are the SRAMs' (409.0 to 437.0 ps), which the check counts with the
+flip-flops; the latest are top flops of the readout at 512.0 ps, and the
+tiles' flops lie between 486.7 and 510.3 ps. The miss stays listed in
+``signoff/pending`` as an own row.
+
+The cell report passed on run 14: the top holds 28,316 cells (4,508.6 um2
+of standard cells and 64,590.0 um2 of tiles and SRAMs) at 51.97%
+utilization (52.17% with taps) and 0.96% SLVT; top and tiles together hold
+264,460 cells, 0.42% of them SLVT.
+
+The scan shift simulation (``make top-scan``, Verilator) ran on run 14's
+final top netlist with the routed tile's netlist and flushed a pattern
+through all nine chains: ``corr_top holds 33326 scan flops and 0 non-scan
+flops or latches``, chains 0 to 7 of 4,153 to 4,159 flops and chain 8 of 72,
+each ``SCAN PASS``.

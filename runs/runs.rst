@@ -24,6 +24,12 @@ no.   run                                   stage       WNS      TNS      hold  
 9     tile, buffered scan outputs           GDS         +58.3    0        +10.2   0         0    4,000 um2    tile_routing.rst
 10    top, trunk and H on run 9 views       groute      +1.2     0        +1.9    0         -    -            top_routing.rst
 11    top, detailed routing                 droute      -        -        -       -         123  -            top_routing.rst
+12    top, spacing-only trunk rule, routed  GDS         +44.8    0        +8.9    0         0    4,295 um2    top_routing.rst
+      repair
+13    top, port buffers and slew in the     final       +39.1    0        +8.3    0         0    4,334 um2    top_routing.rst
+      routed repair
+14    top, long wires split at global       GDS         +43.9    0        +7.0    0         0    4,509 um2    top_routing.rst
+      route
 ====  ====================================  ==========  =======  =======  ======  ========  ===  ===========  ==============================
 
 RTL freeze

@@ -6,8 +6,11 @@ The top was built against the routed tile's views of run 9 with
 ``make top-route THREADS=4``: synthesis, floorplan, placement with the top's
 scan chains, the clock trunk and register tree, repair, and global and
 detailed routing. Run 10 reached global routing clean; its detailed routing
-did not converge (run 11). Nothing of the top reached fill, GDS or a sign-off
-run in this session.
+did not converge (run 11). With the trunk rule changed and the register
+taps rebuilt, run 12 routed clean, and the repair stage on the routed
+database (``make top-eco``) took it to the final database, GDS and views;
+its sign-off run found the misses listed in section 6, which runs 13 and 14
+address (sections 7 and 8).
 
 1 Scan
 ======
@@ -104,3 +107,154 @@ hold WNS                            +1.9 ps         -
 overflow                            0               -
 violations                          -               123 (stalled)
 ==================================  ==============  ==============
+
+5 Detailed routing with the spacing-only trunk rule (run 12)
+===========================================================
+
+The trunk rule now doubles only the spacing (commit ``7434a4d``). The
+register regions hang on the trunk through tap buffers of their own, never
+on the nodes that drive the tile pins, and the top's flops are balanced to
+the midpoint of the tile view's min and max clock paths (151.2 ps at SS),
+since balanced to the max path the latest top flop reached 598 ps at
+global route (commit ``c6b205b``). Clock nets take their driver's name with
+``_net`` appended: a net named like an instance stopped sign-off's netlist
+reader (``Cannot add cell `\clock_channel_0_delay_0' because a signal with
+the same name was already created``).
+
+From the clock tree (``reports/clock/4_cts_slow.txt``, placement
+parasitics): tile pins 369.7 to 370.5 ps, register latency 499.9 to
+564.4 ps, flat skew 64.4 ps. Global routing left no overflow; after repair
+setup was +0.7 ps and hold +9.8 ps (``reports/groute_repair.txt``).
+Detailed routing on 8 threads converged in four passes and 1,372 s, at a
+peak of 23.0 GB::
+
+    Start 0th optimization iteration.    Number of violations = 7422.
+    Start 1st optimization iteration.    Number of violations = 869.
+    Start 2nd optimization iteration.    Number of violations = 529.
+    Start 3rd optimization iteration.    Number of violations = 9.
+    Number of violations = 0.
+
+6 Repair of the routed database and the first sign-off run
+==========================================================
+
+Extracted, the routed top had setup +45.0 ps and hold -13.3 ps in mode
+func (4 endpoints at SS and FF) and hold -3.5 ps in mode shift
+(``reports/eco_func.txt``, ``reports/eco_shift.txt``). The repair stage
+(``flow/scripts/eco.tcl``) inserted 200 hold buffers in func and 17 in
+shift. Rerouting only the nets of the new cells stopped with::
+
+    [ERROR DRT-1231] Pin g_tile\[6\].u_bank.g_half\[1\].sum\[29\]$_SDFF_PP1_/SE does not have access point
+
+and, with that flop's nets and the new cells' neighbours rerouted too,
+stalled at 118 violations for 60 passes (48 end-of-line keep-out, 38
+shorts, 23 metal spacing, between the new nets and kept wires). With every
+wire removed and routed again along the global routes, each mode routed
+clean in about 22 minutes. The final timing then read setup +44.8 ps at SS
+and hold +8.9 ps or better in both modes at every corner.
+
+A sign-off run of that database (not recorded) found, besides the rows for
+a missing top:
+
+* ``electrical``: 113 pins over the 320 ps slew limit at SS, the worst
+  456 ps, on wires of 100 to 190 um behind BUFx2 and BUFx3 that cross the
+  tile rows; global routing had estimated them at 347 ps at most. And 31
+  ports met logic without a buffer (``cfg_rst_n``, ``reg_*``).
+* ``structure``: 56 unread inputs (bits 5:0 of each tag time, bits 31:24 of
+  the write data), which the interface specification leaves unused.
+* ``crossings``: the ten crossings between ``clk`` and ``cfg_clk`` had no
+  entries.
+* ``equiv`` and ``rtl``: each tile's ``scan_in[0]`` is driven by the top's
+  last scan flop of its chain, not by ``scan_in``.
+* ``ir``: 3.07% on VDD and 3.00% on VSS against 1.6%, peaking at the SRAMs
+  of the north and south rows (21.5 mV at
+  ``g_tile[2].u_bank.g_half[0].u_sram.u_macro``). Each SRAM draws 8.33 mW
+  there: 5.83 mW from the platform Liberty's clock-pin energy (1.345 pJ an
+  edge on ``rclk`` and ``wclk``) and leakage, plus the 2.5 mW of the
+  locked ``power.macro_mw``, which sign-off adds to the Liberty's figure.
+  The specification asks for the drop with 2.5 mW for each SRAM.
+* ``gatesim``, ``drc``, ``lvs``, ``routing``, ``slack``, ``clocks``,
+  ``mutants``, ``coverage`` and ``bench`` passed.
+
+The crossings, the unread inputs and the tiles' chain inputs are now
+listed in ``signoff/corr_top.toml`` with their reasons (commit
+``4cd5a42``).
+
+7 Port buffers and slew in the repair stage (run 13)
+====================================================
+
+The repair stage gave the 36 ports whose nets meet a cell other than a
+buffer a BUFx4f of their own beside the port, and ran ``repair_design`` on
+the extracted parasitics (108 slew and capacitance misses, 21 left in the
+session's own estimate). After the full reroute the final report at SS
+still read 57 slew misses: the wires routed again took other paths. And
+the logic comparison failed on ``dma_valid`` and ``dma_last``: an output
+port moved to the buffer's new net while the old net kept the port's name,
+so the netlist joined both nets under one name into a loop through the
+buffer. The output port now keeps its net and the cells move to the new
+one.
+
+8 Long wires split at global route (run 14)
+==========================================
+
+Global routing now repairs with a maximum wire length of 80 um and a 20%
+slew and capacitance margin (commit ``3f48743``). After its repair it read
+setup -7.6 ps (one endpoint) and hold +6.4 ps at SS and FF, and no slew
+miss. Detailed routing converged in 1,710 s on 8 threads (7,814, 813,
+447, 14, 2, 1, 1, 0 violations). Extracted, the routed top had no slew or
+capacitance miss, setup +44.7 ps and hold -8.1 ps in mode func
+(``reports/eco_func.txt``). The repair stage buffered the five ports still
+without a buffer (``cfg_rst_n``, ``dma_last``, ``dma_valid``, ``reg_req``,
+``rst_n``), changed 139 cells in all, and routed again clean in mode func;
+mode shift then met its timing (hold +9.2 ps) and passed through. The
+stage took 1,715 s.
+
+The flow's final report (``reports/6_final_timing.txt``, extracted
+parasitics, one mode and corner a session):
+
+==============  ==========  ==========  ==========
+mode, corner    setup       hold        slew misses
+==============  ==========  ==========  ==========
+func, SS        +43.9 ps    +8.8 ps     0
+func, TT        +163.5 ps   +11.9 ps    0
+func, FF        +223.0 ps   +9.2 ps     0
+shift, SS       +419.8 ps   +15.1 ps    -
+shift, TT       +549.1 ps   +10.6 ps    -
+shift, FF       +622.6 ps   +7.0 ps     -
+==============  ==========  ==========  ==========
+
+Its clock report with the tile views reads a flat insertion of 512.0 ps
+and a flat skew of 64.7 ps at SS (47.2 ps at TT, 58.2 ps at FF). The top
+holds 28,340 cells without taps and fill (tiles and SRAMs counted as one
+cell each), 1.0% of them SLVT, at 51.97% utilization as the flow counts
+it.
+
+==================================  ==============  ==============  ==============
+figure                              run 12          run 13          run 14
+==================================  ==============  ==============  ==============
+stage reached                       GDS             final           GDS
+setup WNS at SS                     +44.8 ps        +39.1 ps        +43.9 ps
+hold WNS                            +8.9 ps         +8.3 ps         +7.0 ps
+slew misses at SS                   113             57              0
+routing violations                  0               0               0
+==================================  ==============  ==============  ==============
+
+Sign-off of run 14
+------------------
+
+``signoff run signoff/corr_top.toml --record`` on run 14's database passed
+every check that it ran to its end at the time of this record (lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, lvs, power, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+rebuilt), with ``antenna`` and ``frozen`` not applicable, except ``ir``::
+
+    OPEN  ir           0 of 2 items passed, 654 s
+            fail drop/VDD: 3.0713 % (at most 1.6), 21.5 mV at g_tile[2].u_bank.g_half[0].u_sram.u_macro (368.356, 244.848)
+            fail drop/VSS: 3.0007 % (at most 1.6), 21 mV at g_tile[0].u_bank.g_half[0].u_sram.u_macro (181.732, 244.848)
+
+All points of the solution over 1.6% lie in the SRAM rows along the north
+and south edges (below y = 40 um and above y = 200 um, x from 176 to
+501 um): 12,849 cell pins on VDD and 2,571 on VSS of 249,307. Each SRAM
+draws 8.33 mW there, as section 6 explains, against the specification's
+2.5 mW. The drop at 2.5 mW an SRAM has not been measured. The item stays in
+``signoff/pending``.

@@ -9,18 +9,25 @@ tiles (`corr_tile`) under a top level (`corr_top`) with sixteen 64 x 64 SRAMs.
 
 ![corr_tile after routing](runs/corr_tile_routed.png)
 
-![corr_top after placement](runs/corr_top_placed.png)
+![corr_top after routing](runs/corr_top_routed.png)
 
 ## Status
 
 The tile `corr_tile` is **signed off**: `signoff run signoff/corr_tile.toml`
 gives `SIGNOFF PASS corr_tile` (run 9 of `runs/runs.rst`, commit `ff4826f`).
-The top `corr_top` is **not signed off**. It is scanned, its clock trunk and
-register tree are built, it is repaired at SS and FF in both modes and
-globally routed without overflow (run 10), but its detailed routing stalled
-at 123 violations (run 11). The top therefore has no final database, GDS,
-hand-off views or sign-off run yet, and the flat timing, flat clock and cell
-reports have not run on a routed top. Every open item is listed in `signoff/pending`.
+The top `corr_top` is **not signed off**. It is routed with no violation,
+repaired on its extracted parasitics, filled, streamed to GDS and written
+out as hand-off views (run 14, commit `3f48743`). Its sign-off run
+(`signoff run signoff/corr_top.toml --record`) passes every check but
+`ir`, whose item stays open in `signoff/pending`: the locked SRAM power of
+2.5 mW is added by sign-off to the 5.83 mW that the platform's SRAM
+Liberty already gives, so the drop is judged at 8.33 mW an SRAM instead of
+the specification's 2.5 mW, and reads over 1.6% beside the SRAMs (section
+8 of `runs/top_routing.rst`). The verdict is therefore SIGNOFF OPEN, which
+is not a sign-off. Of the project's own checks on the routed top, the flat
+clock report misses its 100 ps skew limit at SS by 3.0 ps (the SRAM clock
+pins arrive first); flat timing, the cell report and the scan shift
+simulation pass (`runs/checks.rst`).
 
 The RTL is frozen at commit `e5015a5`. Any later RTL change needs a reason
 from a report, a review finding or a failing test. The top outline derived
@@ -42,17 +49,18 @@ Run numbers refer to `runs/runs.rst`.
 | tile static IR drop | at most 0.4% | 0.31% VDD, 0.29% VSS | run 9 (sign-off ir) |
 | tile power, workload | - | 8.40 mW at TT | run 9 (sign-off power) |
 | tile per-port timing of the eight read ports | met | every port met; worst slack of a read-port path +30.7 ps at SS, +10.2 ps at FF (hold) | run 9, `make flat-timing CHECK_STAGE=tile` |
+| flat timing, top and tiles, with every tile's eight read ports | met | func: setup +32.7 ps at SS, hold +7.8 ps at FF, worst read-port path +11.9 ps (FF); shift at SS and TT passed; shift at FF not finished when recorded | run 14, `make flat-timing` |
 | tile DRC, LVS | clean | clean (sign-off drc, lvs) | run 9 |
-| top setup at SS | 943 ps | +1.2 ps at global route after repair (estimate, not extracted) | run 10 |
-| top hold at SS and FF | no negative slack | +1.9 ps at global route after repair (estimate) | run 10 |
-| top cells | about 17,000 | 22,649 placed | run 10 |
-| all placed cells | about 241,000 | 258,793 (8 x 29,518 routed tiles and 22,649 placed top cells) | runs 9 and 10 |
-| top utilization, 2:1 | 52% | 51.62% after placement, 522.18 x 261.09 um | run 10 |
-| top SLVT share | at most 28% | 0.00% after placement | run 10 |
-| clock insertion, skew | at most 595 ps, 100 ps | top estimate at SS: 549.7 ps, 78.4 ps (placement parasitics, tile views) | run 10 |
-| top static IR drop | at most 1.6% | not measured (no routed top) | - |
-| top DRC, LVS | clean | not measured; detailed routing stalled at 123 violations | run 11 |
-| scan | full scan, chains within one clock domain | tile: two chains of 1,715 flops, shift simulation passes on the placed netlist; top: nine chains stitched (eight through one tile each, one on `cfg_clk`), 33,326 scan flops, shift simulation passes on the placed top with the routed tile, not run on a routed top | runs 9 and 10, `make top-scan` |
+| top setup at SS | 943 ps | +43.9 ps (flow, extracted); sign-off slack passes at SS and FF in both modes | run 14, `3f48743` |
+| top hold at SS and FF | no negative slack | +7.0 ps worst (mode shift, FF; flow, extracted); sign-off slack passes | run 14, `3f48743` |
+| top cells | about 17,000 | 28,316 after routing, without taps and fill (tiles and SRAMs one cell each) | run 14, `make cell-report` |
+| all placed cells | about 241,000 | 264,460 (8 x 29,518 tile cells and 28,316 top cells) | runs 9 and 14, `make cell-report` |
+| top utilization, 2:1 | 52% | 51.97% routed (52.17% with taps), 522.18 x 261.09 um | run 14, `make cell-report` |
+| top SLVT share | at most 28% | 0.96% (271 cells); 0.42% over top and tiles | run 14, `make cell-report` |
+| clock insertion, skew | at most 595 ps, 100 ps | flat, extracted: 512.0 ps and **103.0 ps at SS (miss)**, 401.5 and 82.5 ps at TT, 340.4 and 78.1 ps at FF; the SRAM clock pins arrive first | run 14, `make clock-report` |
+| top static IR drop | at most 1.6% | **3.07% VDD, 3.00% VSS (open)**, peaking beside the SRAMs, with each SRAM at 8.33 mW (see Status) | run 14 (sign-off ir) |
+| top DRC, LVS | clean | 0 routing violations; sign-off routing and lvs passed, drc see Status | run 14 (sign-off drc, lvs) |
+| scan | full scan, chains within one clock domain | tile: two chains of 1,715 flops, shift simulation passes on the placed netlist; top: nine chains stitched (eight through one tile each, one on `cfg_clk`), 33,326 scan flops, shift simulation passes on the final top netlist with the routed tile | runs 9 and 14, `make top-scan` |
 | history depth | 16 to 32, nearest 28,000 cells | 18 | run 4 |
 | throughput | 1.0 slot word a cycle | 1.0 (`bench_slots_per_cycle`) | bench, test=workload |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; tile 100%, 100% | sign-off coverage, run in CI |
@@ -110,6 +118,7 @@ Other targets:
 | `make tile-place`, `make top-place` | synthesis, floorplan with power grid, placement and scan stitching of one level |
 | `make tile-cts`, `make top-cts` | clock tree, setup and hold repair at SS and FF, hold repair in mode shift |
 | `make tile-route`, `make top-route` | global and detailed routing |
+| `make top-eco` | repair of the routed top on extracted parasitics, one mode a session: port buffers, slew, setup and hold, then routing again |
 | `make tile-final`, `make top-final` | fill, final database, netlists, SPEF per corner and timing reports |
 | `make tile-gds`, `make top-gds` | GDS |
 | `make tile-views`, `make top-views` | abstract LEF and Liberty per corner, one corner a session |
