@@ -103,9 +103,8 @@ The routed top (run 14)
 
 On the final views of both levels of run 14 (``make flat-timing
 clock-report cell-report THREADS=2``, the default ``CHECK_STAGE=final``),
-the sessions that had finished when this record was written gave the
-following. The flat timing sessions take about four minutes each; those not
-listed had not finished and are not claimed.
+every session gave the following. The flat timing sessions take about
+four minutes each at two threads.
 
 ========================  ===========  ===========  ==================
 flat timing session       setup (ps)   hold (ps)    worst read port
@@ -115,9 +114,10 @@ mode func, typical        +144.0       +14.4        +20.4 ps
 mode func, fast           +200.4       +7.8         +11.9 ps
 mode shift, slow          +404.0       +22.2        +36.0 ps
 mode shift, typical       +524.6       +14.4        +20.4 ps
+mode shift, fast          +591.3       +7.8         +11.9 ps
 ========================  ===========  ===========  ==================
 
-Each of these five printed FLAT TIMING PASS. The read-port column is the
+Each of these six printed FLAT TIMING PASS. The read-port column is the
 worst slack of a path through any of the eight read ports of any tile
 instance.
 

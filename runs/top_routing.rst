@@ -241,12 +241,10 @@ routing violations                  0               0               0
 Sign-off of run 14
 ------------------
 
-``signoff run signoff/corr_top.toml --record`` on run 14's database passed
-every check that it ran to its end at the time of this record (lock,
-design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-crossings, placement, macros, grid, routing, lvs, power, corners,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
-rebuilt), with ``antenna`` and ``frozen`` not applicable, except ``ir``::
+``signoff run signoff/corr_top.toml --record`` on run 14's database ended
+``SIGNOFF OPEN corr_top (not signed off): 29 passed; open: ir; not
+applicable: frozen, antenna, faults, record`` in 1,491 s. The drc deck ran
+on 287 of the die's 1,431 windows, as sign-off draws them. The open item::
 
     OPEN  ir           0 of 2 items passed, 654 s
             fail drop/VDD: 3.0713 % (at most 1.6), 21.5 mV at g_tile[2].u_bank.g_half[0].u_sram.u_macro (368.356, 244.848)
