@@ -33,3 +33,12 @@ uncertainty_ns = [0.008, 0.028]
 [routing]
 top_layer        = "M6"
 top_supply_layer = "M6"
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Square tile at 54% utilization, 87.21 um on a side, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 7606.0

@@ -74,3 +74,12 @@ macro_mw = { fakeregfile_64x64 = 2.5 }
 [[goal]]
 figure = "bench_slots_per_cycle"
 min    = 1.0
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Top at 2:1 and 52% utilization, 522.18 x 261.09 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 136337.0

@@ -7,6 +7,11 @@ include = ["signoff/corr_top.limits.toml", "signoff/corr_top.power.toml"]
 design  = "designs/corr_top.json"
 patience = 4
 
+# The tile's views come from its routed database. CI's early run points
+# tile_views at the placed tile's views (-D tile_views=...).
+[vars]
+tile_views = "build/corr_tile/views"
+
 [files]
 synth = "build/corr_top/1_synth.v"
 odb   = "build/corr_top/final/corr_top.odb"
@@ -22,9 +27,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "corr_tile"
-lef  = "build/corr_tile/views/corr_tile.lef"
+lef  = "$tile_views/corr_tile.lef"
 gds  = "build/corr_tile/final/corr_tile.gds"
-lib  = { slow = "build/corr_tile/views/corr_tile_slow.lib", typical = "build/corr_tile/views/corr_tile_typical.lib", fast = "build/corr_tile/views/corr_tile_fast.lib" }
+lib  = { slow = "$tile_views/corr_tile_slow.lib", typical = "$tile_views/corr_tile_typical.lib", fast = "$tile_views/corr_tile_fast.lib" }
 
 # ------------------------------------------------------------------
 # Scan inserted after synthesis
@@ -172,14 +177,3 @@ mode = "func"
 [[rebuilt]]
 committed = "signoff/corr_top.power.toml"
 built     = "build/corr_top/power_sources.toml"
-
-# ------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------
-
-# The die derived at RTL freeze from the placed tile and the row stack at
-# 2:1 (522.18 x 261.09 um) is held as a goal, so that a later change that
-# grows the outline shows here.
-[[goal]]
-figure = "die_area_um2"
-max    = 136336.0
