@@ -52,7 +52,8 @@
       "+test=timebase +seed=6",
       "+test=backpressure +seed=7",
       "+test=resets +seed=8",
-      "+test=reset_sweep +seed=9"
+      "+test=reset_sweep +seed=9",
+      "+test=release +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

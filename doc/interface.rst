@@ -325,6 +325,49 @@ after ``rst_n`` falls, the compute domain is in reset. From the third rising
 ``cfg_clk`` edge after ``cfg_rst_n`` falls, the register port is in reset.
 Until then outputs may still change as in normal operation.
 
+The release passes through the same synchronisers. Edges are counted from
+the release as they are from the assertion, edge 1 being the first rising
+edge of the clock after the reset rises. The compute domain runs from clk
+edge 4 after ``rst_n`` rises, and the register port from ``cfg_clk`` edge 3
+after ``cfg_rst_n`` rises. The register port also waits for the compute
+domain, whose reset ends at clk edge 3. The port sees that at the next
+``cfg_clk`` edge and counts it as its own edge 1.
+
+The following table gives the first edge at which each port acts after a
+release.
+
+=========  =======================  ==================================================================
+release    port                     first edge that acts
+=========  =======================  ==================================================================
+rst_n      ``tag_valid``            clk edge 4. A tag sampled there is judged, and with no frame it is
+                                    dropped and counted. A tag sampled at edge 3 is ignored.
+rst_n      ``CTRL.START``           clk edge 132, the first edge after the CLEAR phase, which runs
+                                    from edge 4 to edge 131
+rst_n      ``reg_req``              ``cfg_clk`` edge 3 counted from the first ``cfg_clk`` edge after
+                                    clk edge 3. This is ``cfg_clk`` edge 3 after ``rst_n`` rises, or
+                                    edge 4 when a ``cfg_clk`` edge comes before clk edge 3.
+rst_n      ``dma_valid``            low until the readout of a frame started at edge 132 or later,
+                                    at least N + 4 cycles after its start (section 4.2)
+cfg_rst_n  ``reg_req``              ``cfg_clk`` edge 3
+cfg_rst_n  tags, start, readout     not affected (section 7.3)
+both       ``reg_req``              the later of the two ``reg_req`` figures above
+both       tags, start, readout     as for ``rst_n`` alone
+=========  =======================  ==================================================================
+
+A request raised before its first edge waits and is taken at that edge. Its
+``reg_ack`` rises at the third ``cfg_clk`` edge after the one that took it.
+A start that reaches the compute domain during the CLEAR phase is held and
+acts at edge 132. A start written before the register port opens acts at
+edge 132 too, since at the nominal clocks its access is performed within 50
+clk cycles of the release, inside the CLEAR phase.
+
+The figures hold for a release that meets the recovery time of the
+synchroniser's first flop at edge 1. A release inside that window may be
+seen one edge later, and every figure that counts from it then moves by one
+edge. In the same way, a ``cfg_clk`` edge within the setup window after clk
+edge 3 may miss the end of the compute domain's reset, and the register port
+then takes its first request one ``cfg_clk`` edge later.
+
 7.2 rst_n alone
 ---------------
 

@@ -10,6 +10,16 @@ package corr_tb_pkg;
 
   import corr_model_pkg::*;
 
+  // ----------------------------------------------------------------
+  // Release latency, edges after the reset rises
+  // ----------------------------------------------------------------
+
+  localparam int COMPUTE_RUN_EDGE = 4;
+  localparam int PORT_OPEN_EDGE   = 3;
+  localparam int ACK_AFTER_TAKEN  = 3;
+  localparam int FIRST_START_EDGE = 132;
+  localparam int CLEAR_MAX        = 200;
+
   // Every procedure lives in a class because Verilator inlines module tasks
   // at each call site, which makes this bench too large to compile.
   class corr_bench;
@@ -157,13 +167,47 @@ package corr_tb_pkg;
     real compute_settled_time = 0.0;
     real config_settled_time  = 0.0;
 
+    // Release edges as the block counts them
+    real    release_window        = 0.005;
+    real    last_clk_edge_time    = 0.0;
+    real    last_cfg_edge_time    = 0.0;
+    real    cfg_rst_rise_time     = 0.0;
+    bit     compute_release_exact = 1'b1;
+    bit     config_release_exact  = 1'b1;
+    longint compute_first_edge    = 0;
+    real    compute_exit_time     = 0.0;
+    int     compute_port_edges    = 0;
+    bit     compute_port_exact    = 1'b1;
+    real    compute_open_time     = 0.0;
+    bit     compute_open_exact    = 1'b1;
+    real    register_open_time    = 0.0;
+    bit     register_open_exact   = 1'b1;
+    int     first_access_checks   = 0;
+
+    // A release inside the window of an edge may be seen at either edge
+    function bit clear_of_edge(real edge_time, real period);
+      real since;
+      since = $realtime - edge_time;
+      return since >= release_window && period - since >= release_window;
+    endfunction
+
     task watch_resets();
       forever begin
         @(drive.rst_n);
-        if (drive.rst_n)
-          rst_rise_time = $realtime;
-        else
+        if (drive.rst_n) begin
+          rst_rise_time         = $realtime;
+          compute_release_exact = clear_of_edge(last_clk_edge_time, clk_period);
+        end else begin
           rst_fall_time = $realtime;
+        end
+      end
+    endtask
+
+    task watch_config_reset();
+      forever begin
+        @(posedge drive.cfg_rst_n);
+        cfg_rst_rise_time    = $realtime;
+        config_release_exact = clear_of_edge(last_cfg_edge_time, cfg_period);
       end
     endtask
 
@@ -499,11 +543,16 @@ package corr_tb_pkg;
       forever begin
         @(posedge drive.clk);
         edge_count++;
+        last_clk_edge_time = $realtime;
         if (drive.rst_n) begin
           rst_low_edges = 0;
           if (rst_high_edges < 1000000)
             rst_high_edges++;
-          if (rst_high_edges == 8)
+          if (rst_high_edges == 1)
+            compute_first_edge = edge_count;
+          if (rst_high_edges == COMPUTE_RUN_EDGE - 1)
+            compute_exit_time = $realtime;
+          if (rst_high_edges == COMPUTE_RUN_EDGE)
             compute_settled_time = $realtime;
         end else begin
           rst_low_edges++;
@@ -558,16 +607,40 @@ package corr_tb_pkg;
     task watch_cfg_clk();
       forever begin
         @(posedge drive.cfg_clk);
-        rst_low_cfg_edges = drive.rst_n ? 0 : rst_low_cfg_edges + 1;
+        last_cfg_edge_time = $realtime;
+        rst_low_cfg_edges  = drive.rst_n ? 0 : rst_low_cfg_edges + 1;
         if (drive.cfg_rst_n) begin
           cfg_rst_low_edges = 0;
           if (cfg_rst_high_edges < 1000000)
             cfg_rst_high_edges++;
-          if (cfg_rst_high_edges == 4)
+          if (cfg_rst_high_edges == PORT_OPEN_EDGE) begin
             config_settled_time = $realtime;
+            register_open_time  = $realtime;
+            register_open_exact = config_release_exact;
+          end
         end else begin
           cfg_rst_low_edges++;
           cfg_rst_high_edges = 0;
+        end
+
+        // The compute reset ends at clk edge 3 after rst_n rises, and the
+        // register port counts its own edges from the next cfg_clk edge.
+        if (!drive.rst_n) begin
+          compute_port_edges = 0;
+        end else if (compute_port_edges > 0) begin
+          if (compute_port_edges < 1000000)
+            compute_port_edges++;
+        end else if (rst_high_edges >= COMPUTE_RUN_EDGE - 1) begin
+          compute_port_edges = 1;
+          compute_port_exact = compute_release_exact && $realtime - compute_exit_time >= release_window;
+        end else if (rst_high_edges == COMPUTE_RUN_EDGE - 2
+                     && last_clk_edge_time + clk_period - $realtime < release_window) begin
+          compute_port_edges = 1;
+          compute_port_exact = 1'b0;
+        end
+        if (compute_port_edges == PORT_OPEN_EDGE) begin
+          compute_open_time  = $realtime;
+          compute_open_exact = compute_port_exact;
         end
         if (cfg_rst_low_edges >= 4)
           cfg_outputs_judged = 1'b1;
@@ -593,7 +666,47 @@ package corr_tb_pkg;
     endtask
 
     function bit resets_settled();
-      return drive.rst_n && rst_high_edges >= 8 && drive.cfg_rst_n && cfg_rst_high_edges >= 4;
+      return drive.rst_n && rst_high_edges >= COMPUTE_RUN_EDGE && drive.cfg_rst_n && cfg_rst_high_edges >= PORT_OPEN_EDGE;
+    endfunction
+
+    function bit access_open();
+      return drive.rst_n && compute_port_edges >= PORT_OPEN_EDGE && drive.cfg_rst_n && cfg_rst_high_edges >= PORT_OPEN_EDGE;
+    endfunction
+
+    // Cfg_clk edges still to come before the register port may take a request
+    function int edges_to_open();
+      int compute_left;
+      int register_left;
+      compute_left  = PORT_OPEN_EDGE - compute_port_edges;
+      register_left = PORT_OPEN_EDGE - cfg_rst_high_edges;
+      return (compute_left > register_left) ? compute_left : register_left;
+    endfunction
+
+    // A request raised before the port opens is taken at the open edge
+    function void check_first_access(bit write, bit [5:0] address, real request_time);
+      real open_time;
+      bit  exact;
+      real expected;
+      real slack;
+
+      open_time = compute_open_time;
+      exact     = compute_open_exact;
+      if (register_open_time > open_time + 0.001) begin
+        open_time = register_open_time;
+        exact     = register_open_exact;
+      end else if (register_open_time > open_time - 0.001) begin
+        exact = exact && register_open_exact;
+      end
+      if (open_time <= request_time || open_time > ack_rise_time)
+        return;
+
+      first_access_checks++;
+      expected = open_time + real'(ACK_AFTER_TAKEN) * cfg_period;
+      slack    = exact ? 0.0 : cfg_period;
+      check(ack_rise_time > expected - slack - 0.001 && ack_rise_time < expected + slack + cfg_period / 2.0,
+            $sformatf("%s %s raised before the port opened acknowledged %0.1f cfg_clk cycles after the open edge, expected %0d",
+                      write ? "write to" : "read of", register_name(address),
+                      (ack_rise_time - open_time) / cfg_period, ACK_AFTER_TAKEN));
     endfunction
 
     function real latest(real first, real second, real third);
@@ -633,7 +746,7 @@ package corr_tb_pkg;
       drive.reg_req      = 1'b1;
       request_time       = $realtime;
       requested_in_reset = rst_low_edges >= 4;
-      disturbed          = !resets_settled();
+      disturbed          = !resets_settled() || !access_open();
 
       forever begin
         @(posedge drive.cfg_clk);
@@ -662,6 +775,7 @@ package corr_tb_pkg;
 
       read_data      = sense.reg_rdata;
       done           = 1'b1;
+      check_first_access(write, address, request_time);
       reference_time = latest(request_time, compute_settled_time, config_settled_time);
       cycles         = (ack_rise_time - reference_time) / cfg_period;
       check(cycles <= 12.0, $sformatf("%s %s acknowledged after %0.1f cfg_clk cycles",
@@ -1634,14 +1748,16 @@ package corr_tb_pkg;
     // Run: resets in traffic, readout and frames
     // ----------------------------------------------------------------
 
-    // CLEAR lasts at most 200 cycles; 34 more cover the synchroniser exit
+    // CLEAR lasts at most CLEAR_MAX cycles from the edge at which the compute domain runs
     task check_clear_ended();
       bit [31:0] status;
-      while ($realtime < rst_rise_time + 234.0 * clk_period)
+      int        limit;
+      limit = COMPUTE_RUN_EDGE - 1 + CLEAR_MAX;
+      while ($realtime < rst_rise_time + real'(limit) * clk_period)
         @(posedge drive.clk);
       read_status(status);
       check(status_phase(status) == PHASE_IDLE,
-            $sformatf("STATUS 0x%08h 234 cycles after rst_n rose", status));
+            $sformatf("STATUS 0x%08h %0d cycles after rst_n rose", status, limit));
     endtask
 
     task expect_cleared_status();
@@ -1971,6 +2087,234 @@ package corr_tb_pkg;
     endtask
 
     // ----------------------------------------------------------------
+    // Run: first edges after each release
+    // ----------------------------------------------------------------
+
+    function int signed_slot(longint value);
+      int unsigned wrapped;
+      wrapped = slot_number(value);
+      if (wrapped >= (1 << (SLOT_BITS - 1)))
+        return int'(wrapped) - (1 << SLOT_BITS);
+      return int'(wrapped);
+    endfunction
+
+    task after_clk_edge();
+      @(posedge drive.clk);
+      #0.1;
+    endtask
+
+    task after_cfg_edge();
+      @(posedge drive.cfg_clk);
+      #0.1;
+    endtask
+
+    // The request goes up at the cfg_clk falling edge after the point at
+    // which the given number of edges is left before the open edge.
+    task request_before_open(int edges_left, int open_edge, bit [5:0] address, bit [31:0] expected);
+      int  checks_before;
+      int  open_number;
+      real release_time;
+      real open_time;
+
+      do
+        after_cfg_edge();
+      while (edges_to_open() > edges_left);
+      release_time = (rst_rise_time > cfg_rst_rise_time) ? rst_rise_time : cfg_rst_rise_time;
+      check(edges_to_open() == edges_left,
+            $sformatf("request point passed, %0d cfg_clk edges to the open edge", edges_to_open()));
+      check(compute_release_exact && config_release_exact, "release inside the window of a clock edge");
+
+      checks_before = first_access_checks;
+      expect_read(address, expected);
+      check(first_access_checks == checks_before + 1,
+            $sformatf("read of %s raised %0d edges before the open edge was not timed", register_name(address), edges_left));
+
+      open_time   = (register_open_time > compute_open_time) ? register_open_time : compute_open_time;
+      open_number = int'($ceil((open_time - release_time) / cfg_period));
+      if (open_edge > 0)
+        check(open_number == open_edge,
+              $sformatf("port opened at cfg_clk edge %0d after the release, expected %0d", open_number, open_edge));
+      $display("release at %0.3f ns: open at cfg_clk edge %0d, request %0d edges ahead, ack %0d edges after the open edge",
+               release_time, open_number, edges_left, int'($floor((ack_rise_time - open_time) / cfg_period + 0.01)));
+    endtask
+
+    // A cfg_clk edge just after the release comes before clk edge 3, so the
+    // port sees the compute domain's release one cfg_clk edge later.
+    task pulse_reset_before_cfg_edge(bit register_side);
+      real ahead;
+
+      reset_change_point();
+      drive.rst_n = 1'b0;
+      if (register_side)
+        drive.cfg_rst_n = 1'b0;
+      #(reset_min_ns);
+
+      forever begin
+        @(negedge drive.clk);
+        #0.05;
+        ahead = last_cfg_edge_time + cfg_period - $realtime;
+        if (ahead > 0.3 && ahead < 1.5)
+          break;
+      end
+      drive.rst_n = 1'b1;
+      if (register_side)
+        drive.cfg_rst_n = 1'b1;
+    endtask
+
+    // A tag one edge early is ignored and one at the first edge is counted
+    task check_first_tags(bit register_side);
+      int     early_lane;
+      int     first_lane;
+      longint edge_number;
+
+      early_lane = random_between(0, 7);
+      first_lane = (early_lane + random_between(1, 7)) % 8;
+      script_late[early_lane] = random_between(0, 3);
+      script_late[first_lane] = random_between(0, 3);
+      script_bin[early_lane]  = random_between(0, 3);
+      script_bin[first_lane]  = random_between(0, 3);
+      quiesce();
+
+      pulse_reset(1'b1, register_side, reset_min_ns);
+      check(compute_release_exact, "rst_n release inside the window of a clk edge");
+      do
+        after_clk_edge();
+      while (rst_high_edges < COMPUTE_RUN_EDGE - 2);
+
+      run_script(8'(1 << early_lane));
+      edge_number = script_edge - compute_first_edge + 1;
+      check(edge_number == COMPUTE_RUN_EDGE - 1, $sformatf("early tag placed at edge %0d", edge_number));
+      run_script(8'(1 << first_lane));
+      edge_number = script_edge - compute_first_edge + 1;
+      check(edge_number == COMPUTE_RUN_EDGE, $sformatf("first tag placed at edge %0d", edge_number));
+      wait_edges(8);
+
+      expect_read(ADDR_DROP + 6'(early_lane), 0);
+      expect_read(ADDR_DROP + 6'(first_lane), 1);
+    endtask
+
+    // A start performed during CLEAR acts at the first edge after it. A
+    // captured tag ties the slot counter to the bench's edge count.
+    task check_first_start(bit register_side);
+      int unsigned length;
+      int unsigned captured_slot;
+      bit [31:0]   s0;
+      bit [31:0]   delta;
+      bit          ok;
+      int          lane;
+      int          checks_before;
+      longint      tag_number;
+      longint      start_number;
+      longint      latency;
+
+      length = register_side ? FRAME_LEN_RESET : 16;
+      if (!register_side)
+        reg_write(ADDR_FRAME_LEN, length);
+      quiesce();
+
+      checks_before = first_access_checks;
+      fork
+        pulse_reset(1'b1, register_side, reset_min_ns);
+        begin
+          if (register_side) begin
+            @(posedge drive.cfg_rst_n);
+          end else begin
+            @(negedge drive.rst_n);
+            #(3.0 * cfg_period);
+          end
+          reg_write(ADDR_CTRL, CTRL_START | CTRL_CAPTURE);
+        end
+      join
+      check(first_access_checks == checks_before + 1, "start written before the port opened was not timed");
+      check(compute_release_exact, "rst_n release inside the window of a clk edge");
+      readouts_expected++;
+
+      lane              = random_between(0, 7);
+      script_late[lane] = random_between(0, 3);
+      script_bin[lane]  = random_between(0, 3);
+      do
+        after_clk_edge();
+      while (rst_high_edges < FIRST_START_EDGE + 20);
+      run_script(8'(1 << lane));
+      tag_number    = script_edge - compute_first_edge + 1;
+      captured_slot = tag_log[$].tag.slot;
+
+      wait_readout(readout_timeout(length), ok);
+      check(ok && readout_first_edges.size() > 0, "no readout of the frame started after the release");
+      reg_read(ADDR_FRAME_S0, s0);
+      reg_read(ADDR_TAG_DELTA, delta);
+      check(delta[31] == 1'b1, $sformatf("TAG_DELTA 0x%08h, the capture did not take the tag", delta));
+
+      start_number = tag_number + signed_slot(longint'(s0[23:0]) - 1 - longint'(captured_slot) + longint'(delta[23:0]));
+      check(start_number == FIRST_START_EDGE,
+            $sformatf("start waiting through the reset acted at edge %0d after rst_n rose, expected %0d",
+                      start_number, FIRST_START_EDGE));
+      if (readout_first_edges.size() > 0) begin
+        latency = readout_first_edges[0] - 1 - (compute_first_edge + start_number - 1);
+        check(latency >= longint'(length) + 4,
+              $sformatf("first beat %0d edges after the start, N = %0d", latency, length));
+        $display("start at edge %0d after the release, first beat %0d edges after it, N %0d",
+                 start_number, latency, length);
+      end
+
+      beats.delete();
+      readout_first_edges.delete();
+      readouts_checked = readouts_done;
+    endtask
+
+    task test_release();
+      power_up(1'b0);
+      ready_mode = READY_HIGH;
+      traffic    = TRAFFIC_QUIET;
+
+      begin_group("first access after cfg_rst_n");
+      for (int edges_left = 1; edges_left <= 2; edges_left++) begin
+        reg_write(ADDR_ENABLE, 32'h5A);
+        pulse_reset(1'b0, 1'b1, reset_min_ns);
+        request_before_open(edges_left, PORT_OPEN_EDGE, ADDR_ENABLE, ENABLE_RESET);
+      end
+      end_group();
+
+      begin_group("first access after rst_n");
+      for (int edges_left = 1; edges_left <= 2; edges_left++) begin
+        reg_write(ADDR_ENABLE, 32'h3C);
+        pulse_reset(1'b1, 1'b0, reset_min_ns);
+        request_before_open(edges_left, 0, ADDR_ENABLE, 32'h3C);
+        reg_write(ADDR_ENABLE, 32'h3D);
+        pulse_reset_before_cfg_edge(1'b0);
+        request_before_open(edges_left, PORT_OPEN_EDGE + 1, ADDR_ENABLE, 32'h3D);
+      end
+      end_group();
+
+      begin_group("first access after both resets");
+      for (int edges_left = 1; edges_left <= 2; edges_left++) begin
+        reg_write(ADDR_ENABLE, 32'hC3);
+        pulse_reset(1'b1, 1'b1, reset_min_ns);
+        request_before_open(edges_left, 0, ADDR_ENABLE, ENABLE_RESET);
+        reg_write(ADDR_ENABLE, 32'hC4);
+        pulse_reset_before_cfg_edge(1'b1);
+        request_before_open(edges_left, PORT_OPEN_EDGE + 1, ADDR_ENABLE, ENABLE_RESET);
+      end
+      end_group();
+
+      begin_group("first tags after rst_n");
+      check_first_tags(1'b0);
+      end_group();
+
+      begin_group("first tags after both resets");
+      check_first_tags(1'b1);
+      end_group();
+
+      begin_group("first start after rst_n");
+      check_first_start(1'b0);
+      end_group();
+
+      begin_group("first start after both resets");
+      check_first_start(1'b1);
+      end_group();
+    endtask
+
+    // ----------------------------------------------------------------
     // Run selection
     // ----------------------------------------------------------------
 
@@ -1981,6 +2325,7 @@ package corr_tb_pkg;
         watch_cfg_toggles();
         watch_ack();
         watch_resets();
+        watch_config_reset();
         drive_inputs();
       join_none
 
@@ -1995,9 +2340,11 @@ package corr_tb_pkg;
         "backpressure": test_backpressure();
         "resets":       test_resets();
         "reset_sweep":  test_reset_sweep();
+        "release":      test_release();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       $display("register ack latency at most %0.1f cfg_clk cycles", ack_cycles_max);
+      $display("%0d accesses timed from a release", first_access_checks);
       finish_run();
     endtask
 
