@@ -41,6 +41,34 @@ SRAM macros                16 x ``fakeregfile_64x64`` (64 x 64, 1R1W)
 readout                    1,024 beats of 64 bits a frame
 =========================  =====================================
 
+1.2 Cell counts
+---------------
+
+The plan estimated 28,000 placed cells a tile, 17,000 at the top and about
+241,000 in all. With D set, the tile meets its estimate, but the top does
+not, and the design is neither padded nor cut to reach it. The counts are
+given in the following table, without taps and fill, and with each tile and
+SRAM counted as one cell at the top.
+
+==============================  ==========  ===========  =================
+count                           estimate    measured     source
+==============================  ==========  ===========  =================
+tile, placed                    28,000      27,947       D = 18 trial
+tile, routed                    28,000      29,518       tile run 9
+top, synthesized                17,000      21,979       top synthesis
+top, routed                     17,000      29,702       top run 16
+unique cells (tile and top)     45,000      59,220       runs 9 and 16
+all cells (8 tiles and top)     241,000     265,846      runs 9 and 16
+==============================  ==========  ===========  =================
+
+The top's synthesized count is over the estimate mainly because of the cube
+banks, whose read-modify-write adders and bypass multiplexers the estimate
+did not count. From synthesis to routing the top grows by 7,723 cells. Of
+these, 3,791 are hold buffers inserted after the clock tree and 188 more
+were inserted in the repair of the routed top (top run 16). The SRAM
+inputs need 50 ps of hold at every corner. The clock tree, the SRAM clock
+delay buffers, timing repair and the port buffers make up the rest.
+
 2 Data flow
 ===========
 
