@@ -1,78 +1,426 @@
-=================================
+==============================
 Algieba-CORR integration notes
-=================================
+==============================
 
-1 Hand-off views
-================
+``corr_top`` is one ASAP7 hard macro of 522.18 x 261.09 um. It holds eight
+``corr_tile`` instances in two rows of four and sixteen ``fakeregfile_64x64``
+SRAMs, and it runs at 943 ps on ``clk``, with the register port on
+``cfg_clk`` at 10 ns. These notes give what the chip needs to place, power,
+clock and time the block. Run numbers are those of the run table. A figure
+that no recorded run gives reads *to be measured by the release run*.
 
-The block is delivered as one hard macro, ``corr_top``, with the eight
-``corr_tile`` instances and the sixteen ``fakeregfile_64x64`` SRAMs inside it.
-The Makefile builds the views in the following table from a clean checkout.
-
-==============  ===============================================  ===============
-view            file                                             make target
-==============  ===============================================  ===============
-netlist         build/views/corr_top.v, corr_tile.v              views
-layout          build/views/corr_top.gds, corr_tile.gds          views
-abstract        build/views/corr_top.lef, corr_tile.lef          views
-timing models   build/views/corr_top_{SS,FF,TT}.lib, tile alike  views
-parasitics      build/views/corr_top_{SS,FF}.spef                views
-constraints     constraints/corr_top_func.sdc, _shift.sdc        (committed)
-==============  ===============================================  ===============
-
-The SRAM macro has no GDS in the platform and stays a black box in the
-layout. Timing that rests on its typical-only Liberty view carries a 10%
-derate and is an estimate.
-
-2 Placement in the chip
-=======================
-
-``clk`` enters at the south-west corner of the macro, next to the chip's
-clock generator and TDCs. The ``tag_`` pins are on the west edge, so the TDC
-front-end should abut that edge. The ``dma_``, ``reg_``, reset, scan and
-``cfg_clk`` pins are on the south edge. Signals use M1 to M7 and the supply is
-fed from M9 bumps over the macro; M8 and M9 inside the outline belong to the
-macro's grid.
-
-3 Clocks and resets
-===================
-
-``clk`` (943 ps) and ``cfg_clk`` (10 ns) are asynchronous and need no phase
-relation. Both resets may be asserted asynchronously and must be held low for
-at least 40 ns. Either reset may be used alone; the interface specification,
-section 7, gives what each does. After ``rst_n`` the slot counter must be
-aligned to the TDC time base again with ``CTRL.CAPTURE`` and
-``SLOT_ADJUST``.
-
-4 Interface timing
+1 Outline and pins
 ==================
 
-The port budgets that the macro was closed against are given in the
-following table. The chip's own logic must meet the complementary budget.
+1.1 Outline
+-----------
 
-=================  ========  ===========================================
-ports              clock     delay outside the macro
-=================  ========  ===========================================
-``tag_`` inputs    clk       at most 380 ps after the clock edge
-``dma_`` inputs    clk       at most 425 ps
-``dma_`` outputs   clk       at most 425 ps of the next cycle
-``reg_`` ports     cfg_clk   at most 5 ns
-=================  ========  ===========================================
+The outline is given in the following table. Coordinates are in um from the
+south-west corner of the die, with the macro placed R0.
 
-``scan_en`` must be held at 0 in functional operation. Scan shift runs at
-100 MHz on both clocks; chains 0 to 7 are on ``clk`` and chain 8 on
-``cfg_clk``.
+===========  ================================================================
+item         value
+===========  ================================================================
+die          522.18 x 261.09 um, 136,336 um2
+core         x from 2.16 to 520.02 um, y from 2.16 to 258.93 um
+tiles        8 x ``corr_tile``, 87.21 um square, north row R0, south row MX
+SRAMs        16 x ``fakeregfile_64x64``, two over each tile, in a north and a
+             south strip
+utilization  52.04% after routing (top run 16)
+cells        29,702 at the top, 265,846 with the tiles (runs 9 and 16)
+===========  ================================================================
 
-5 Software sequence
+1.2 Pin map
+-----------
+
+The signal pins are on the west and south edges only. Each pin is 0.024 um wide
+and reaches 0.24 um into the die from its edge. The positions below are pin
+centres computed from ``flow/corr_top/pins.tcl`` and the kit's M4 and M5
+track grids. The abstract LEF of the release gives the drawn shapes. The
+edges are given in the following table.
+
+===========  =====  ========  ====  =======================
+edge         layer  pitch     pins  centres
+===========  =====  ========  ====  =======================
+west         M4     0.576 um  264   y from 54.780 to 206.268
+south        M5     0.48 um   163   x from 2.412 to 80.172
+north, east  -      -         0     -
+===========  =====  ========  ====  =======================
+
+On the west edge each lane's valid bit comes first and its 32 time bits
+follow in bit order, lane 0 at the south. Lane i starts at
+y = 54.780 + 19.008 i um, as the following table gives.
+
+====  =============  =====================================
+lane  ``tag_valid``  ``tag_time[32i]`` to ``[32i+31]``
+====  =============  =====================================
+0     54.780         55.356 to 73.212
+1     73.788         74.364 to 92.220
+2     92.796         93.372 to 111.228
+3     111.804        112.380 to 130.236
+4     130.812        131.388 to 149.244
+5     149.820        150.396 to 168.252
+6     168.828        169.404 to 187.260
+7     187.836        188.412 to 206.268
+====  =============  =====================================
+
+The south edge holds the groups of the following table from west to east,
+each bus in bit order from bit 0.
+
+===============  ====  =================
+group            bits  x (um)
+===============  ====  =================
+``clk``          1     2.412
+``rst_n``        1     2.892
+``scan_en``      1     3.372
+``scan_in``      9     3.852 to 7.692
+``scan_out``     9     8.172 to 12.012
+``dma_ready``    1     12.492
+``dma_valid``    1     12.972
+``dma_last``     1     13.452
+``dma_data``     64    13.932 to 44.172
+``reg_req``      1     44.652
+``reg_we``       1     45.132
+``reg_addr``     6     45.612 to 48.012
+``reg_wdata``    32    48.492 to 63.372
+``reg_ack``      1     63.852
+``reg_rdata``    32    64.332 to 79.212
+``cfg_rst_n``    1     79.692
+``cfg_clk``      1     80.172
+===============  ====  =================
+
+2 Layers
+========
+
+Sign-off holds the signal and clock nets of the top to M7 and below and the
+supply to M9, and its routing check passed on top run 16. The layers are used
+as given in the following table.
+
+======  ==============================================  ==================
+layer   use in the block                                use by the chip
+======  ==============================================  ==================
+M1      cell rails, cell-internal wiring                none over the core
+M2      cell rails every 0.54 um, signals               none over the core
+M3      signals                                         none over the core
+M4      signals, west pins                              pins only
+M5      signals, south pins, supply straps              pins only
+M6      signals, clock trunk, supply straps             none over the core
+M7      signals, clock trunk, supply straps             none over the core
+M8      supply mesh, horizontal                         none
+M9      supply mesh, vertical, supply pins              supply only
+======  ==============================================  ==================
+
+The tiles use M1 to M6 alone. The abstract LEF blocks M1 to M7 over the
+whole core, so the chip's router reaches the pins from outside the die edge.
+M8 and M9 carry no signals in the block and leave gaps of only 1 um between
+straps, so the chip routes nothing over the outline.
+
+3 Power
+=======
+
+3.1 Supply mesh
+---------------
+
+Each M8 and M9 strap is 2.0 um wide. A VSS strap and a VDD strap 1.0 um
+apart form a pair, and the pairs repeat every 6.0 um from the core edge. The
+strap centres computed from ``flow/corr_top/pdn.tcl`` are given in the
+following table, with k = 0, 1, 2 and so on.
+
+=====  ==========  ============================  ============================
+layer  direction   VSS centres                   VDD centres
+=====  ==========  ============================  ============================
+M9     vertical    x = 5.16 + 6k, to 515.16      x = 8.16 + 6k, to 518.16
+M8     horizontal  y = 5.16 + 6k                 y = 8.16 + 6k
+=====  ==========  ============================  ============================
+
+The M9 centres agree with the feed points that the floorplan of top run 16
+wrote. The northmost M8 strap is to be measured by the release run.
+
+3.2 Feed points
+---------------
+
+The block is fed from a checkerboard of bumps on M9, centred on the die. Each
+bump connects to the three M9 straps of its net under its pad, at four points
+4 um apart on each strap. The array is given in the following table.
+
+=====================  ===================================================
+item                   value
+=====================  ===================================================
+bump array             7 rows x 13 columns, 40 um pitch, 16 um pads
+bump centres           x = 21.09 + 40c (c = 0 to 12),
+                       y = 10.545 + 40r (r = 0 to 6)
+net of a bump          VDD where r + c is even, VSS where it is odd
+bumps                  46 VDD, 45 VSS, the south-west bump VDD
+feed points            552 VDD, 540 VSS, 12 a bump
+points of one bump     each strap centre at y - 6, y - 2, y + 2 and y + 6
+=====================  ===================================================
+
+Sign-off's IR analysis fed the grid at these points, which
+``signoff/corr_top.power.toml`` lists. The chip must supply each net at these
+bumps, because the drop figures below hold for this feeding. The drop in the
+bumps, the package and the chip's grid is not part of them.
+
+3.3 IR drop
+-----------
+
+The static drop is at most 2% per rail in total, shared as 0.4% in the tile
+and 1.6% at the top (design specification, section 7). The drops of the two
+levels add, so the block's figure is their sum. The figures of sign-off's ir
+check are given in the following table.
+
+=====  =====  =====  =====  ============
+level  limit  VDD    VSS    run
+=====  =====  =====  =====  ============
+tile   0.4%   0.31%  0.29%  tile run 9
+top    1.6%   1.40%  1.38%  top run 16
+block  2.0%   1.71%  1.67%  runs 9 and 16
+=====  =====  =====  =====  ============
+
+The top's figure was judged with each SRAM at 8.33 mW (section 10). The
+release run repeats both checks on a clean build.
+
+3.4 Power
+---------
+
+Sign-off's power check of the testbench's workload at TT gave the figures of
+the following table.
+
+================================  =======  ==========
+level                             power    run
+================================  =======  ==========
+tile                              8.40 mW  tile run 9
+top, with tiles and SRAMs         211 mW   top run 16
+================================  =======  ==========
+
+The top's figure takes each tile at 8.40 mW and each SRAM at 8.33 mW.
+
+4 Clocks
+========
+
+``clk`` enters at the south-west corner, at x = 2.412 um on M5, which faces
+the chip's clock generator and TDCs. ``cfg_clk`` is the last south pin, at
+x = 80.172 um. The two clocks are asynchronous and need no phase relation.
+The clock pins were timed with a ``BUFx2_ASAP7_75t_L`` driving each, as
+the other inputs were.
+
+The chip's clock tree should treat the ``clk`` pin as one sink with the
+insertion delay of the following table. The figures are those of the flat
+clock report of top run 16 with the tile of tile run 9, on extracted
+parasitics. They count from the clock edge at the driving buffer to every
+flip-flop of the top and the tiles and to the SRAM clock pins. The earliest
+arrival is the latest less the spread. At SS it is that of the SRAM clock
+pins.
+
+=========  ==========  ==========  ==========  ==========
+figure     SS          TT          FF          limit
+=========  ==========  ==========  ==========  ==========
+latest     515.6 ps    406.3 ps    345.1 ps    595 ps
+earliest   434.4 ps    340.6 ps    279.1 ps    -
+spread     81.2 ps     65.7 ps     66.0 ps     100 ps
+=========  ==========  ==========  ==========  ==========
+
+The report passed at all three corners. The figures of the following table
+are not in the records.
+
+=======================================  =================================
+figure                                   value
+=======================================  =================================
+``clk`` mean arrival at the registers    to be measured by the release run
+``cfg_clk`` insertion delay              to be measured by the release run
+=======================================  =================================
+
+5 Port timing
+=============
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the clock pin. Sign-off's clocks check held each
+register on a port path within 5% of its clock's period of that mean, at all
+three corners (top run 16). The budgets therefore hold as stated when the
+chip's registers on these paths are clocked with the block's mean arrival.
+
+Each input was timed with a ``BUFx2_ASAP7_75t_L`` driving it and each output
+with a load of 4 fF. The chip's drivers must be at least as strong and its
+loads no larger. The budgets of mode ``func`` are given in the following
+table as delays outside the block.
+
+======================================================  =======  ============  ============
+ports                                                   clock    input delay   output delay
+======================================================  =======  ============  ============
+``tag_valid``, ``tag_time``                             clk      0 to 380 ps   -
+``dma_ready``                                           clk      0 to 425 ps   -
+``dma_valid``, ``dma_data``, ``dma_last``               clk      -             0 to 425 ps
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``    cfg_clk  0 to 5 ns     -
+``reg_ack``, ``reg_rdata``                              cfg_clk  -             0 to 5 ns
+``scan_in[7:0]``, ``scan_out[7:0]``                     clk      0 to 425 ps   0 to 425 ps
+``scan_in[8]``, ``scan_out[8]``                         cfg_clk  0 to 5 ns     0 to 5 ns
+``rst_n``, ``cfg_rst_n``                                none     asynchronous  -
+``scan_en``                                             none     held at 0     -
+======================================================  =======  ============  ============
+
+An input delay of 0 to 380 ps means that the chip's data must change no
+earlier than the reference edge and be stable 380 ps after it. An output
+delay of 0 to 425 ps leaves the chip 425 ps of the period for its path to its
+capturing register, setup included, and asks for no hold margin beyond 0.
+The scan ports carry no traffic in mode ``func`` and keep the budget of
+their chain's clock.
+
+Mode ``shift`` runs both clocks at 10 ns and holds ``scan_en`` at 1. The
+tag, readout and register ports keep the budgets of mode ``func``, and each
+scan port takes 0 to 5 ns on its chain's clock.
+
+Top run 16 met these budgets with setup +43.6 ps at SS and hold +2.7 ps at FF
+in the flow's extracted timing, and sign-off's slack check passed in both
+modes at SS and FF.
+
+6 Resets
+========
+
+The resets are specified in the interface specification, section 7. The
+figures that the chip's reset logic needs are given in the following table.
+
+===================  ===============================  ===============================
+item                 ``rst_n``                        ``cfg_rst_n``
+===================  ===============================  ===============================
+domain               compute, ``clk``                 register port, ``cfg_clk``
+assertion            asynchronous, active low         asynchronous, active low
+minimum low time     40 ns, four ``cfg_clk`` cycles   40 ns, four ``cfg_clk`` cycles
+in reset from        the 4th rising ``clk`` edge      the 3rd rising ``cfg_clk``
+                     after the fall                   edge after the fall
+after release        CLEAR phase of at most 200       requests are accepted
+                     cycles, then IDLE
+clears               the frame, status, drop          configuration registers, a
+                     counters, a held start, an       held start, an armed capture
+                     armed capture
+keeps                configuration registers, a       status, drop counters, slot
+                     waiting register access          counter, a frame in progress
+===================  ===============================  ===============================
+
+Both clocks must run while a reset is held, because each reset acts through
+synchronisers in both domains and the flip-flops reset synchronously (design
+specification, section 3.2). No order is required. Either reset can be
+asserted alone at any time, and both together return every register to its
+reset value. After ``rst_n`` the slot counter restarts and must be aligned
+again, and after ``cfg_rst_n`` the configuration must be written again
+(section 7).
+
+7 Software sequence
 ===================
 
 A frame is run as follows.
 
 1. After reset, wait until ``STATUS.PHASE`` reads IDLE.
-2. Arm ``CTRL.CAPTURE``, let the TDC deliver one tag, read ``TAG_DELTA`` and
-   write its value to ``SLOT_ADJUST``.
+2. Arm ``CTRL.CAPTURE`` and let the TDC deliver one tag. Once bit 31 of
+   ``TAG_DELTA`` is set, write its bits 23:0 to ``SLOT_ADJUST``.
 3. Write ``ENABLE``, ``FRAME_LEN`` and ``OFFSET_0`` to ``OFFSET_7``.
 4. Write ``CTRL.START``.
 5. Read the 1,024 beats from the ``dma_`` port. ``FRAME_S0`` gives the frame's
    first slot on the TDC time base, and ``DROP_0`` to ``DROP_7`` the tags that
    were not counted.
+
+``SLOT_ADJUST`` acts only in the IDLE and CLEAR phases, so step 2 comes
+before the start.
+
+8 Scan
+======
+
+Scan is full. Every flip-flop of the block is on one of nine chains, and each
+chain stays within one clock domain. The chains are given in the following
+table, with the lengths that the scan shift simulation of top run 16
+reported.
+
+======  =================  =========  ==================================  ==============
+chain   ports              clock      contents                            length
+======  =================  =========  ==================================  ==============
+0 to 7  ``scan_in[r]``,    clk        about 725 top flip-flops, then the  4,153 to 4,159
+        ``scan_out[r]``               two chains of tile ``g_tile[r]``
+8       ``scan_in[8]``,    cfg_clk    the 72 ``cfg_clk`` flip-flops       72
+        ``scan_out[8]``
+all     -                  -          scan flip-flops, with no other      33,326
+                                      flip-flop or latch
+======  =================  =========  ==================================  ==============
+
+Each tile holds two chains of 1,715 flip-flops (tile run 9). The length of
+each of chains 0 to 7 is to be measured by the release run. On the placed
+netlist of top run 10, chain 0 came out inverted at its ``scan_out`` and
+chain 8 in phase (Top: scan, clock trunk and routing trials, section 1).
+The polarity of chains 1 to 7 is to be measured by the release run.
+
+``scan_en`` is one pin for all chains and drives the test enable of each
+clock gate. Mode ``shift`` holds it at 1 and shifts both clocks at 100 MHz.
+No path from ``scan_en`` is timed in either mode, so it should change only
+while both clocks are stopped. The shift simulation flushed a pattern
+through all nine chains of the final top netlist with the routed tile
+netlist and passed (top run 16).
+
+9 Hand-off views
+================
+
+``make handoff`` copies the built views of both levels into
+``build/handoff/`` and reads each one back. It collects only what the flow
+has built and starts no flow stage. The folder holds the files of the
+following table for each level (``LEVEL`` is ``corr_tile`` or
+``corr_top``), 12 a level and 24 in all.
+
+==================  ===============================================  ===================
+folder              files                                            stage
+==================  ===============================================  ===================
+``LEVEL/gds``       ``LEVEL.gds``                                    6_gds
+``LEVEL/lef``       ``LEVEL.lef``, abstract                          abstract
+``LEVEL/lib``       ``LEVEL_slow.lib``, ``_typical``, ``_fast``      timing_model_CORNER
+``LEVEL/netlist``   ``LEVEL.v``, final netlist                       6_final
+``LEVEL/spef``      ``LEVEL_slow.spef``, ``_typical``, ``_fast``     6_final
+``LEVEL/sdc``       ``LEVEL_func.sdc``, ``_shift``, ``_common``      constraints
+==================  ===============================================  ===================
+
+``MANIFEST`` has one CSV row a file with its path, stage, sha256, release
+number and commit. The commit carries ``-dirty`` when the checkout had
+changes. The last column reads ``typical-only`` for each Liberty view of a
+level that places the SRAM. The read checks open each GDS in KLayout, each
+LEF in OpenROAD and each Liberty view in OpenSTA, and run one timing session
+a corner in mode ``func`` from the collected netlist, SPEF and SDC. The target
+ends with ``HANDOFF PASS`` and the file count, or with ``HANDOFF FAIL`` and
+the reads that failed. It has not yet run on a routed build. The release run
+makes the first hand-off.
+
+Each Liberty view is written in mode ``func`` from the final database with
+its corner's SPEF and without port drivers. The corners are given in the
+following table.
+
+=======  ===========  ===============  ===================================
+corner   Liberty tag  operating point  use
+=======  ===========  ===============  ===================================
+slow     SS           0.63 V, 100 C    setup and hold
+typical  TT           0.70 V, 25 C     power figures
+fast     FF           0.77 V, 0 C      hold
+=======  ===========  ===============  ===================================
+
+10 Caveats
+==========
+
+The SRAM has a typical Liberty view only (0.70 V, 25 C), which serves all
+corners. Its delays carry a 10% derate in place of the 5% of the other cells.
+Each top timing figure that includes SRAM arcs is therefore an estimate, and
+so are all three Liberty views of ``corr_top``. Flat timing of top run 16
+gave setup +30.3 ps at SS and hold +2.7 ps at FF in mode ``func`` on that
+basis.
+
+The platform has no layout for the SRAM. The top GDS holds each SRAM as an
+empty cell named ``fakeregfile_64x64``, with the tile's layout merged in. The
+chip must provide the SRAM's layout. Sign-off's DRC and LVS of top run 16
+passed with the empty cells, and its DRC covered 287 of the die's 1,431
+windows, as sign-off draws them.
+
+Sign-off judges the IR drop with each SRAM at 8.33 mW. It adds the 2.5 mW of
+the specification's limits to the 5.83 mW that the SRAM Liberty already gives
+from its clock-pin energy and leakage. The specification asks for 2.5 mW in
+all, so the top's 1.40% rests on a higher SRAM power than specified. The
+211 mW of section 3.4 uses the same 8.33 mW an SRAM. The drop at 2.5 mW an
+SRAM has not been measured.
+
+The common SDC of each level sources the sign-off command's clock-arrival
+script from ``/opt/signoff/sdc.tcl``. The top's ``func`` and ``shift`` SDC
+source ``constraints/corr_top_common.sdc`` by its path from the checkout
+root. A tool that reads the hand-off SDC needs both in place.
+
+Bits 5:0 of each tag time and bits 31:24 of ``reg_wdata`` are not read
+(interface specification, sections 3.2 and 5.2), so the chip may tie them.
