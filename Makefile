@@ -63,7 +63,7 @@ TILE_OPENROAD := $(TILE_COMMON) flow/scripts/load.tcl
 # yosys-abc hangs when TERM is unset and TMPDIR is a long path, as in a CI
 # checkout, so each synthesis run gets a short temporary folder of its own.
 $(TILE_BUILD)/1_synth.sha256: $(TILE_RTL) $(TILE_COMMON) $(TILE_DESIGN)/synth.tcl \
-    flow/yosys/synth.tcl flow/yosys/clock_gate_map.v FORCE
+    flow/yosys/synth.tcl flow/yosys/settings.tcl flow/yosys/clock_gate_map.v FORCE
 	$(stamp)
 
 $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/1_synth.sha256
@@ -112,7 +112,7 @@ tile-place: $(TILE_BUILD)/3_place.odb
 # Layout picture
 
 $(TILE_BUILD)/reports/corr_tile_placed.sha256: $(TILE_BUILD)/3_place.odb \
-    flow/scripts/layout_image.py FORCE
+    flow/scripts/layout_image.py flow/scripts/klayout_layout.py FORCE
 	$(stamp)
 
 $(TILE_BUILD)/reports/corr_tile_placed.png: $(TILE_BUILD)/reports/corr_tile_placed.sha256
@@ -219,18 +219,20 @@ tile-final: $(TILE_FINAL).odb $(TILE_BUILD)/reports/6_final_timing.txt
 
 # GDS
 
-$(TILE_FINAL)_gds.sha256: $(TILE_FINAL).odb flow/scripts/stream_gds.py FORCE
+$(TILE_FINAL)_gds.sha256: $(TILE_FINAL).odb flow/scripts/stream_gds.py \
+    flow/scripts/klayout_layout.py FORCE
 	$(stamp)
 
 $(TILE_FINAL).gds: $(TILE_FINAL)_gds.sha256
 	$(call run_stage,$(TILE_BUILD),6_gds,$(KLAYOUT) -r flow/scripts/stream_gds.py \
-	  -rd layout_def=$(TILE_FINAL).def -rd design=corr_tile -rd flavours="L SL" -rd gds=$@)
+	  -rd layout_def=$(TILE_FINAL).def -rd design=corr_tile -rd flavours="L SL" -rd top_metal=M6 -rd gds=$@)
 
 tile-gds: $(TILE_FINAL).gds
 
 # Routed layout picture
 
-$(TILE_BUILD)/reports/corr_tile_routed.sha256: $(TILE_FINAL).odb flow/scripts/layout_image.py FORCE
+$(TILE_BUILD)/reports/corr_tile_routed.sha256: $(TILE_FINAL).odb flow/scripts/layout_image.py \
+    flow/scripts/klayout_layout.py FORCE
 	$(stamp)
 
 $(TILE_BUILD)/reports/corr_tile_routed.png: $(TILE_BUILD)/reports/corr_tile_routed.sha256

@@ -72,7 +72,7 @@ endef
 # $(1) corner: every file that a flat session reads from the project
 check_files = $(filter-out none,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
   $(call check_spef,$(1),$(CHECK_TOP_SPEF)) $(call check_spef,$(1),$(CHECK_TILE_SPEF))) \
-  flow/scripts/platform.tcl flow/corr_top/design.tcl scripts/flat_design.tcl \
+  flow/scripts/platform.tcl flow/corr_top/design.tcl scripts/flat_design.tcl scripts/check_report.tcl \
   $(sort $(wildcard constraints/corr_*.sdc))
 
 # The views are hashed here rather than made prerequisites, so that a
@@ -146,7 +146,7 @@ clock-report:
 
 $(CHECKS_BUILD)/$(CHECK_PREFIX)cell_report.sha256: FORCE
 	$(call check_stamp,$(filter-out none,$(CHECK_TILE_DATABASE) $(CHECK_TOP_DATABASE)) \
-	  flow/scripts/platform.tcl flow/corr_top/design.tcl scripts/cell_report.tcl)
+	  flow/scripts/platform.tcl flow/corr_top/design.tcl scripts/check_report.tcl scripts/cell_report.tcl)
 
 $(CHECKS_BUILD)/$(CHECK_PREFIX)cell_report.pass: $(CHECKS_BUILD)/$(CHECK_PREFIX)cell_report.sha256
 	@rm -f $@

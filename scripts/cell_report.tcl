@@ -5,13 +5,7 @@
 
 source flow/scripts/platform.tcl
 source flow/corr_top/design.tcl
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
+source scripts/check_report.tcl
 
 set tile_database [setting TILE_DATABASE]
 set top_database  [setting TOP_DATABASE]
@@ -25,19 +19,6 @@ set flavours      {L LVT SL SLVT R RVT}
 file mkdir $report_dir
 set summary_file $report_dir/cell_report.txt
 file delete $summary_file
-
-set failures {}
-
-proc fail {message} {
-  lappend ::failures $message
-}
-
-proc line {text} {
-  puts $text
-  set channel [open $::summary_file a]
-  puts $channel $text
-  close $channel
-}
 
 # ----------------------------------------------------------------
 # Counts of one database

@@ -14,12 +14,7 @@ set scratch_dir  build/checks
 # Inputs
 # ----------------------------------------------------------------
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
+source scripts/check_report.tcl
 
 proc readable {file} {
   if {![file isfile $file] || ![file readable $file]} {
@@ -249,23 +244,4 @@ proc read_mode_constraints {mode clock_tree_built} {
   set_operating_conditions -analysis_type on_chip_variation
   set ::sta_recovery_removal_checks_enabled 1
   set ::sta_gated_clock_checks_enabled      1
-}
-
-# ----------------------------------------------------------------
-# Results
-# ----------------------------------------------------------------
-
-# Each line goes to the log and to the summary file that the script
-# names. Failures are collected and listed at the end.
-set failures {}
-
-proc fail {message} {
-  lappend ::failures $message
-}
-
-proc line {text} {
-  puts $text
-  set channel [open $::summary_file a]
-  puts $channel $text
-  close $channel
 }

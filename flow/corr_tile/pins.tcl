@@ -27,21 +27,11 @@ set north_y [expr {$die_ymax - $pin_length_um / 2.0}]
 foreach {edge ports y} [list south $south_pins $south_y north $north_pins $north_y] {
   set names {}
   foreach port $ports {
-    set bits {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {$name eq $port} {
-        lappend bits [list 0 $name]
-      } elseif {[regexp {^(\w+)\[(\d+)\]$} $name match base index] && $base eq $port} {
-        lappend bits [list $index $name]
-      }
-    }
+    set bits [port_bits $port]
     if {![llength $bits]} {
       error "pins: no port $port on the $edge edge"
     }
-    foreach bit [lsort -integer -index 0 $bits] {
-      lappend names [lindex $bit 1]
-    }
+    lappend names {*}$bits
   }
 
   set span  [expr {($pin_pitch_um * ([llength $names] - 1))}]

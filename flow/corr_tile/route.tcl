@@ -44,9 +44,4 @@ set route_layer_adjustments {
 # Decap cells carry M1 shapes that can break spacing to wires routed
 # before them, so the rows are filled ahead of detailed routing. Each
 # threshold flavour in the rows needs fill of its own implant.
-set fill_cells {}
-foreach flavour $cell_flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavour
-  }
-}
+set fill_cells [fill_masters $cell_flavours]

@@ -3,32 +3,6 @@
 # Correlator tile synthesis settings
 # ----------------------------------------------------------------
 
-# Judged by setup slack after detailed placement (SS, 5% OCV, 28 ps):
-# modules mapped one by one with the ABC speed script and no adder map
-# gave +122 ps, against +76 ps flat. The stock adder map saved 11% of
-# area but cost 54 ps, and the ABC area script cost over 80 ps.
-set synth_flatten    0
-set synth_abc_script speed
-set synth_adder_map  none
-set abc_driver_cell  BUFx2_ASAP7_75t_L
-set abc_load_ff      3.9
-
-set clock_gate_cell  ICGx2_ASAP7_75t_L
-set clock_gate_min   4
-set tie_high         {TIEHIx1_ASAP7_75t_L H}
-set tie_low          {TIELOx1_ASAP7_75t_L L}
-set pass_buffer      {BUFx2_ASAP7_75t_L A Y}
-
-# DFFHQx4 has no scan twin, so flops must come out as DFFHQN. Scan flops
-# and clock gates are placed by their own steps, never by ABC.
-set synth_dont_use {
-  *x1p*_ASAP7*
-  *xp*_ASAP7*
-  DFFHQx4_*
-  DFFLQ*
-  DFFASRHQN*
-  DHL*
-  DLL*
-  SDF*
-  ICG*
-}
+# Modules mapped one by one gave +122 ps of setup slack after detailed
+# placement, against +76 ps flat.
+set synth_flatten 0

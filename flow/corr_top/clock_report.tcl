@@ -12,21 +12,12 @@ set corner     $::env(CORNER)
 set parasitics $::env(PARASITICS)
 
 set ::clock_tree_built 1
-set spef {}
-if {$parasitics eq "spef"} {
-  set spef $build_dir/final/${design_name}_$corner.spef
-}
-load_stage $corner $database $sdc_func $spef
+load_stage $corner $database $sdc_func [stage_spef $parasitics $corner]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
-switch $parasitics {
-  placement      { estimate_parasitics -placement }
-  global_routing { estimate_parasitics -global_routing }
-  spef           {}
-  default        { error "clock report: no parasitics called $parasitics" }
-}
+estimate_stage_parasitics $parasitics "clock report"
 
 # The tile's own insertion at this corner, from its view
 set view_late  [tile_clock_insertion $corner max]

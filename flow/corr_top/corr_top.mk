@@ -30,7 +30,7 @@ TOP_OPENROAD := $(TOP_COMMON) flow/scripts/load.tcl $(TOP_SDC)
 # ----------------------------------------------------------------
 
 $(TOP_BUILD)/1_synth.sha256: $(TOP_RTL) $(TOP_COMMON) $(TOP_DESIGN)/synth.tcl \
-    $(TOP_DESIGN)/black_boxes.tcl flow/yosys/synth.tcl flow/yosys/clock_gate_map.v FORCE
+    $(TOP_DESIGN)/black_boxes.tcl flow/yosys/synth.tcl flow/yosys/settings.tcl flow/yosys/clock_gate_map.v FORCE
 	$(stamp)
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.sha256
@@ -213,12 +213,12 @@ top-final: $(TOP_FINAL).odb $(TOP_BUILD)/reports/6_final_timing.txt
 # ----------------------------------------------------------------
 
 $(TOP_FINAL)_gds.sha256: $(TOP_FINAL).odb $(TOP_TILE_VIEWS)/corr_tile.lef $(TILE_FINAL).gds \
-    $(TOP_DESIGN)/stream_gds.py FORCE
+    flow/scripts/stream_gds.py flow/scripts/klayout_layout.py FORCE
 	$(stamp)
 
 $(TOP_FINAL).gds: $(TOP_FINAL)_gds.sha256
-	$(call run_stage,$(TOP_BUILD),6_gds,$(KLAYOUT) -r $(TOP_DESIGN)/stream_gds.py \
-	  -rd layout_def=$(TOP_FINAL).def -rd design=corr_top -rd flavours="L SL" \
+	$(call run_stage,$(TOP_BUILD),6_gds,$(KLAYOUT) -r flow/scripts/stream_gds.py \
+	  -rd layout_def=$(TOP_FINAL).def -rd design=corr_top -rd flavours="L SL" -rd top_metal=M9 \
 	  -rd macro_lefs="$(TOP_TILE_VIEWS)/corr_tile.lef $$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef" \
 	  -rd macro_gds=$(TILE_FINAL).gds -rd black_boxes=fakeregfile_64x64 -rd gds=$@)
 
@@ -228,7 +228,8 @@ top-gds: $(TOP_FINAL).gds
 # Routed layout picture
 # ----------------------------------------------------------------
 
-$(TOP_BUILD)/reports/corr_top_routed.sha256: $(TOP_FINAL).odb flow/scripts/layout_image.py FORCE
+$(TOP_BUILD)/reports/corr_top_routed.sha256: $(TOP_FINAL).odb flow/scripts/layout_image.py \
+    flow/scripts/klayout_layout.py FORCE
 	$(stamp)
 
 # KLayout draws the tiles and SRAMs as outlines, since it reads no

@@ -12,36 +12,13 @@ source $design_dir/route.tcl
 set groute_max_wire_length_um 80
 set groute_slew_margin_pct    20
 
-set ::clock_tree_built 1
-load_stage {slow fast} $build_dir/4_cts.odb $sdc_func
-set_dont_use $place_dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_layer-$max_routing_layer
-
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# global_route stops with an error while any overflow is left, and then
-# writes its congestion markers. The usage table of each layer is kept
-# in every case.
-proc route_all {report} {
-  file delete $report ${report}.markers
-  utl::teeStringBegin
-  global_route -congestion_report_file ${report}.markers -verbose
-  set messages [utl::teeStringEnd]
-  regexp {Final congestion report:.*?\n(Total[^\n]*)\n} $messages usage
-  set channel [open $report w]
-  puts $channel $usage
-  close $channel
-}
+load_global_route
 
 # ----------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------
 
 route_all $report_dir/5_1_congestion.rpt
-estimate_parasitics -global_routing
 
 set repair_report $report_dir/groute_repair.txt
 file delete $repair_report
@@ -78,7 +55,6 @@ detailed_placement
 check_placement -verbose
 
 route_all $report_dir/5_1_congestion_repair.rpt
-estimate_parasitics -global_routing
 timing_summary $repair_report "after repair, mode func"
 
 # ----------------------------------------------------------------

@@ -42,24 +42,13 @@ set pin_length_um      0.24
 
 # A group is a scalar port or a whole bus in bit order.
 proc expand_ports {groups} {
-  set block [ord::get_db_block]
   set names {}
   foreach group $groups {
-    set bits {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {$name eq $group} {
-        lappend bits [list 0 $name]
-      } elseif {[regexp {^(\w+)\[(\d+)\]$} $name match base index] && $base eq $group} {
-        lappend bits [list $index $name]
-      }
-    }
+    set bits [port_bits $group]
     if {![llength $bits]} {
       error "pins: no port $group"
     }
-    foreach bit [lsort -integer -index 0 $bits] {
-      lappend names [lindex $bit 1]
-    }
+    lappend names {*}$bits
   }
   return $names
 }

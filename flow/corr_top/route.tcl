@@ -83,9 +83,4 @@ set route_layer_adjustments {
 
 # The rows are filled ahead of detailed routing, with fill of each
 # threshold flavour's own implant.
-set fill_cells {}
-foreach flavour $cell_flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavour
-  }
-}
+set fill_cells [fill_masters $cell_flavours]

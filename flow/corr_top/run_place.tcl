@@ -95,15 +95,7 @@ timing_summary $report_dir/place.txt "global placement, slow corner"
 # Slew, capacitance, fanout and setup
 # ----------------------------------------------------------------
 
-# repair_design skips nets under case analysis, and both modes hold the
-# scan enable constant, so its case is lifted while the design is
-# repaired. Without that, one unbuffered net reaches every flop.
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design
-read_constraints $sdc_func
-
-estimate_parasitics -placement
-timing_summary $report_dir/place.txt "after repair_design"
+repair_placed_design $report_dir/place.txt
 
 repair_timing -setup -setup_margin $setup_margin_ps
 

@@ -3,31 +3,7 @@
 # Correlator top synthesis settings
 # ----------------------------------------------------------------
 
-set synth_flatten    1
-set synth_abc_script speed
-set synth_adder_map  none
-set abc_driver_cell  BUFx2_ASAP7_75t_L
-set abc_load_ff      3.9
-
-set clock_gate_cell  ICGx2_ASAP7_75t_L
-set clock_gate_min   4
-set tie_high         {TIEHIx1_ASAP7_75t_L H}
-set tie_low          {TIELOx1_ASAP7_75t_L L}
-set pass_buffer      {BUFx2_ASAP7_75t_L A Y}
-
-# DFFHQx4 has no scan twin, so flops must come out as DFFHQN. Scan flops
-# and clock gates are placed by their own steps, never by ABC.
-set synth_dont_use {
-  *x1p*_ASAP7*
-  *xp*_ASAP7*
-  DFFHQx4_*
-  DFFLQ*
-  DFFASRHQN*
-  DHL*
-  DLL*
-  SDF*
-  ICG*
-}
+set synth_flatten 1
 
 # Tiles and SRAMs stay black boxes, known by their slow Liberty views.
 set synth_black_boxes [list [tile_liberty slow] $sram_liberty]

@@ -36,9 +36,8 @@ report_checks -path_delay max -format full_clock_expanded \
 # Cells, area and threshold flavours
 # ----------------------------------------------------------------
 
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set block     [ord::get_db_block]
+set core_area [core_area_um2]
 
 set logic_cells 0
 set slvt_cells  0
@@ -49,7 +48,7 @@ set tap_area    0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
-  set area   [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area   [master_area_um2 $master]
   if {[string match TAPCELL* $name]} {
     set tap_area [expr {$tap_area + $area}]
     continue

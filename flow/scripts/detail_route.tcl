@@ -35,12 +35,7 @@ check_antennas -report_file $report_dir/5_2_antennas.rpt
 
 # The router writes its last markers to the report. Any marker stops the
 # flow, with the routed database kept beside the report.
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+set violations [drc_violations $drc_report]
 if {$violations} {
   write_db $build_dir/5_2_droute_failed.odb
   error "detailed routing left $violations violations, listed in $drc_report"

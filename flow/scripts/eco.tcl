@@ -260,12 +260,7 @@ check_placement -verbose
 connect_supplies
 check_antennas -report_file $report_dir/5_3_eco_${mode}_antennas.rpt
 
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+set violations [drc_violations $drc_report]
 if {$violations} {
   write_db [file rootname $output]_failed.odb
   error "eco: detailed routing left $violations violations, listed in $drc_report"

@@ -39,9 +39,8 @@ if {![design_is_routed -verbose]} {
 # Cells, area and threshold flavours
 # ----------------------------------------------------------------
 
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set block     [ord::get_db_block]
+set core_area [core_area_um2]
 
 set logic_cells 0
 set slvt_cells  0
@@ -50,7 +49,7 @@ set fill_area   0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
-  set area   [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area   [master_area_um2 $master]
   if {$name in $fill_cells || $name eq $tap_cell} {
     set fill_area [expr {$fill_area + $area}]
     continue

@@ -7,35 +7,13 @@ source flow/scripts/load.tcl
 source $design_dir/place.tcl
 source $design_dir/route.tcl
 
-set ::clock_tree_built 1
-load_stage {slow fast} $build_dir/4_cts.odb $sdc_func
-set_dont_use $place_dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_layer-$max_routing_layer
-
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+load_global_route
 
 # ----------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------
 
-# global_route stops with an error while any overflow is left, and
-# then writes its congestion markers. The usage table of each layer is
-# kept in every case.
-set congestion_report $report_dir/5_1_congestion.rpt
-file delete $congestion_report ${congestion_report}.markers
-utl::teeStringBegin
-global_route -congestion_report_file ${congestion_report}.markers -verbose
-set messages [utl::teeStringEnd]
-
-regexp {Final congestion report:.*?\n(Total[^\n]*)\n} $messages usage
-set channel [open $congestion_report w]
-puts $channel $usage
-close $channel
-
-estimate_parasitics -global_routing
+route_all $report_dir/5_1_congestion.rpt
 
 set repair_report $report_dir/groute_repair.txt
 file delete $repair_report

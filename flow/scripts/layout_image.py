@@ -4,27 +4,15 @@
 # ----------------------------------------------------------------
 
 import os
+import sys
 
 import pya
 
-platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-lef_dir = os.path.join(platform_dir, "lef")
+# klayout -r runs a script without its own folder on the module path.
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import klayout_layout
 
-# ----------------------------------------------------------------
-# Technology and LEF
-# ----------------------------------------------------------------
-
-technology = pya.Technology()
-technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
-options = technology.load_layout_options
-
-# The technology names its LEF relative to the flow folder, so every LEF
-# is given here by its full path instead.
-lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-for flavour in flavours.split():
-    lef_files.append(os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour))
-options.lefdef_config.lef_files = lef_files
-options.lefdef_config.read_lef_with_def = False
+technology, options = klayout_layout.load_technology(flavours)
 
 # The cell macros name a GDS by FOREIGN. Without mode 1 KLayout leaves
 # them as empty ghost cells and draws only their names.
@@ -36,7 +24,7 @@ options.lefdef_config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
 view.load_layout(layout, options, technology.name)
-view.load_layer_props(os.path.join(platform_dir, "KLayout", "asap7.lyp"))
+view.load_layer_props(os.path.join(klayout_layout.platform_dir, "KLayout", "asap7.lyp"))
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.set_config("background-color", "#ffffff")

@@ -128,6 +128,103 @@ proc load_stage {corners database sdc {spef_files {}}} {
   }
 }
 
+# Parasitics of a report session: placement or global-route estimates,
+# or the extracted SPEF of the final database.
+proc stage_spef {parasitics corner} {
+  if {$parasitics eq "spef"} {
+    return $::build_dir/final/${::design_name}_$corner.spef
+  }
+  return {}
+}
+
+proc estimate_stage_parasitics {parasitics caller} {
+  switch $parasitics {
+    placement      { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    spef           {}
+    default        { error "$caller: no parasitics called $parasitics" }
+  }
+}
+
+# ----------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------
+
+# repair_design skips nets under case analysis, and both modes hold the
+# scan enable constant, so its case is lifted while the design is
+# repaired. Without that, one unbuffered net reaches every flop.
+proc repair_placed_design {report} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  repair_design
+  read_constraints $::sdc_func
+
+  estimate_parasitics -placement
+  timing_summary $report "after repair_design"
+}
+
+# ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+
+# Clock tree database at SS and FF, with the capacity that the level's
+# route settings hold back on each layer
+proc load_global_route {} {
+  set ::clock_tree_built 1
+  load_stage {slow fast} $::build_dir/4_cts.odb $::sdc_func
+  set_dont_use $::place_dont_use
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_clock_layer-$::max_routing_layer
+
+  foreach {layer adjustment} $::route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# global_route stops with an error while any overflow is left, and then
+# writes its congestion markers. The usage table of each layer is kept
+# in every case. Parasitics are then estimated from the new routes.
+proc route_all {report} {
+  file delete $report ${report}.markers
+  utl::teeStringBegin
+  global_route -congestion_report_file ${report}.markers -verbose
+  set messages [utl::teeStringEnd]
+  regexp {Final congestion report:.*?\n(Total[^\n]*)\n} $messages usage
+  set channel [open $report w]
+  puts $channel $usage
+  close $channel
+
+  estimate_parasitics -global_routing
+}
+
+# The router writes its last markers to the report, one line each.
+proc drc_violations {report} {
+  set violations 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  return $violations
+}
+
+# ----------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------
+
+# Bit names of a scalar port or of a whole bus, in bit order
+proc port_bits {port} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {$name eq $port} {
+      lappend bits [list 0 $name]
+    } elseif {[regexp {^(\w+)\[(\d+)\]$} $name match base index] && $base eq $port} {
+      lappend bits [list $index $name]
+    }
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
 # ----------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------
@@ -152,6 +249,15 @@ proc connect_supplies {} {
 # ----------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------
+
+proc core_area_um2 {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+}
+
+proc master_area_um2 {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
 
 # Slack and violation figures in ps, for the stage's own report. With
 # several corners, each figure is the worst over all of them.

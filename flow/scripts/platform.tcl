@@ -48,6 +48,17 @@ proc cell_gds {flavour} {
   return $::platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
 
+# Decap and filler cells of each threshold flavour, widest first
+proc fill_masters {flavours} {
+  set masters {}
+  foreach flavour $flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  return $masters
+}
+
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set rc_rules     $platform_dir/rcx_patterns.rules
 set track_script $platform_dir/openRoad/make_tracks.tcl

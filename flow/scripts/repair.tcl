@@ -19,15 +19,7 @@ timing_summary $report_dir/repair.txt "before repair"
 # Slew, capacitance and fanout
 # ----------------------------------------------------------------
 
-# repair_design skips nets under case analysis, and both modes hold the
-# scan enable constant, so its case is lifted while the design is
-# repaired. Without that, one unbuffered net reaches every flop.
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design
-read_constraints $sdc_func
-
-estimate_parasitics -placement
-timing_summary $report_dir/repair.txt "after repair_design"
+repair_placed_design $report_dir/repair.txt
 
 # ----------------------------------------------------------------
 # Setup

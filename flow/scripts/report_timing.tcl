@@ -16,22 +16,12 @@ set parasitics $::env(PARASITICS)
 # stage from the clock tree on has propagated clocks.
 set ::clock_tree_built 1
 set ::scan_enable_free [expr {$mode eq "shift"}]
-if {$parasitics eq "spef"} {
-  set spef $build_dir/final/${design_name}_$corner.spef
-} else {
-  set spef {}
-}
-load_stage $corner $database [set sdc_$mode] $spef
+load_stage $corner $database [set sdc_$mode] [stage_spef $parasitics $corner]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 
-switch $parasitics {
-  placement      { estimate_parasitics -placement }
-  global_routing { estimate_parasitics -global_routing }
-  spef           {}
-  default        { error "report: no parasitics called $parasitics" }
-}
+estimate_stage_parasitics $parasitics report
 
 # ----------------------------------------------------------------
 # Clock arrival at the flops

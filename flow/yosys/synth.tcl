@@ -8,6 +8,7 @@ yosys -import
 source flow/scripts/platform.tcl
 set design_dir $::env(DESIGN_DIR)
 source $design_dir/design.tcl
+source flow/yosys/settings.tcl
 source $design_dir/synth.tcl
 
 set build_dir   $::env(BUILD_DIR)
