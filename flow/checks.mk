@@ -156,3 +156,17 @@ $(CHECKS_BUILD)/$(CHECK_PREFIX)cell_report.pass: $(CHECKS_BUILD)/$(CHECK_PREFIX)
 	@tail -n 1 $(CHECK_REPORTS)/cell_report.txt > $@
 
 cell-report: $(CHECKS_BUILD)/$(CHECK_PREFIX)cell_report.pass
+
+# ----------------------------------------------------------------
+# Four-state reset check on the synthesized netlists
+# ----------------------------------------------------------------
+
+.PHONY: xcheck-netlist
+
+XCHECK_TOP_NETLIST  ?= build/corr_top/1_synth.v
+XCHECK_TILE_NETLIST ?= build/corr_tile/1_synth.v
+
+# The netlists are read as built and never made from here, so that the
+# check judges the synthesis that ran and starts none of its own.
+xcheck-netlist:
+	tests/xcheck/run.sh --netlist $(XCHECK_TOP_NETLIST) $(XCHECK_TILE_NETLIST)
