@@ -12,7 +12,7 @@ SHELL       := /bin/bash
 .SECONDARY:
 .PHONY: all clean FORCE
 .PHONY: tile-synth tile-floorplan tile-place tile-image tile-check tile-views
-.PHONY: tile-cts tile-route tile-final tile-gds tile-image-routed
+.PHONY: tile-cts tile-route tile-final tile-gds tile-image-routed tile-views-placed
 
 all: tile-place tile-image tile-check tile-cts tile-route tile-final tile-gds tile-views \
   tile-image-routed top-place top-check
@@ -266,6 +266,28 @@ tile-views: $(TILE_BUILD)/views/corr_tile.lef \
   $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/corr_tile_$(corner).lib) \
   $(TILE_BUILD)/views/corr_tile_func.sdc $(TILE_BUILD)/views/corr_tile_common.sdc
 
+# Views of the placed tile, for the top's early checks in CI
+
+TILE_PLACED_VIEWS := $(TILE_BUILD)/views_placed
+
+$(TILE_PLACED_VIEWS)/corr_tile.sha256: $(TILE_BUILD)/3_place.odb $(TILE_OPENROAD) \
+    flow/scripts/abstract.tcl FORCE
+	$(stamp)
+
+$(TILE_PLACED_VIEWS)/corr_tile.lef: $(TILE_PLACED_VIEWS)/corr_tile.sha256
+	$(call run_stage,$(TILE_BUILD),abstract_placed,VIEW_SOURCE=placed $(TILE_ENV) $(OPENROAD) flow/scripts/abstract.tcl)
+
+$(TILE_PLACED_VIEWS)/corr_tile_%.sha256: $(TILE_BUILD)/3_place.odb $(TILE_OPENROAD) $(TILE_SDC) \
+    flow/scripts/timing_model.tcl FORCE
+	$(stamp)
+
+$(TILE_PLACED_VIEWS)/corr_tile_%.lib: $(TILE_PLACED_VIEWS)/corr_tile_%.sha256
+	$(call run_stage,$(TILE_BUILD),timing_model_placed_$*,VIEW_SOURCE=placed CORNER=$* $(TILE_ENV) \
+	  $(OPENROAD) flow/scripts/timing_model.tcl)
+
+tile-views-placed: $(TILE_PLACED_VIEWS)/corr_tile.lef \
+  $(foreach corner,$(TILE_CORNERS),$(TILE_PLACED_VIEWS)/corr_tile_$(corner).lib)
+
 # ----------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------
@@ -287,11 +309,19 @@ include flow/signoff.mk
 SIGNOFF     = signoff run -j $(THREADS)
 CI_OUT     := build/signoff/ci
 CI_CHECKS  := lock,design,bench,coverage,mutants
+CI_TARGETS := ci-function xcheck ci-flow tile-scan xcheck-netlist ci-early
 
 .PHONY: ci ci-function ci-flow ci-early xcheck tile-scan
 
-ci: ci-function xcheck ci-flow tile-scan ci-early
-	@echo "ci: 9 passed, 0 failed"
+# Every target runs, so that one failure does not hide the others.
+ci:
+	@passed=0; failed=""; \
+	  for target in $(CI_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$target THREADS=$(THREADS); then \
+	      passed=$$((passed + 1)); else failed="$$failed $$target"; fi; \
+	  done; \
+	  echo "ci: $$passed of $(words $(CI_TARGETS)) targets passed"; \
+	  if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
 # Four-state reset simulation in Icarus
 xcheck:
@@ -305,11 +335,15 @@ ci-function:
 	$(SIGNOFF) signoff/corr_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/top_function
 	$(SIGNOFF) signoff/corr_tile.toml --only $(CI_CHECKS) --out $(CI_OUT)/tile_function
 
-ci-flow: tile-place tile-check tile-views top-synth
+# The tile goes as far as placement. The top is synthesized against the
+# placed tile's views, whose outline and pins are final.
+ci-flow: tile-place tile-check tile-views-placed
+	$(MAKE) --no-print-directory top-synth TOP_TILE_VIEWS=$(TILE_PLACED_VIEWS) THREADS=$(THREADS)
 
 ci-early: ci-flow
 	$(SIGNOFF) signoff/corr_tile.toml --early $(TILE_BUILD)/3_place.odb --out $(CI_OUT)/tile_early
-	$(SIGNOFF) signoff/corr_top.toml --early $(TOP_BUILD)/1_synth.v --out $(CI_OUT)/top_early
+	$(SIGNOFF) signoff/corr_top.toml --early $(TOP_BUILD)/1_synth.v -D tile_views=$(TILE_PLACED_VIEWS) \
+	  --out $(CI_OUT)/top_early
 
 # ----------------------------------------------------------------
 # Housekeeping

@@ -1,12 +1,22 @@
 # ----------------------------------------------------------------
 # abstract.tcl
-# Abstract LEF of the routed block for the top floorplan
+# Abstract LEF of the block for the top floorplan
 # ----------------------------------------------------------------
 
 source flow/scripts/load.tcl
 
+# VIEW_SOURCE=placed writes the views of the placed block for early
+# checks of the top. Its outline and pins are those of the routed block.
+if {[info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) eq "placed"} {
+  set view_database $build_dir/3_place.odb
+  set view_dir      $build_dir/views_placed
+} else {
+  set view_database $build_dir/final/$design_name.odb
+  set view_dir      $build_dir/views
+}
+
 read_physical
-read_db $build_dir/final/$design_name.odb
+read_db $view_database
 
 # ----------------------------------------------------------------
 # Routing keep-out
@@ -35,5 +45,5 @@ foreach layer [$tech getLayers] {
 # ----------------------------------------------------------------
 
 # Wires between the core and the die edge are written shape by shape.
-file mkdir $build_dir/views
-write_abstract_lef $build_dir/views/$design_name.lef
+file mkdir $view_dir
+write_abstract_lef $view_dir/$design_name.lef
