@@ -300,6 +300,7 @@ include flow/corr_top/corr_top.mk
 
 include flow/checks.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------
 # Continuous integration

@@ -20,7 +20,7 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 # its functional input and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 
-source constraints/corr_top_common.sdc
+source [file join [file dirname [info script]] corr_top_common.sdc]
 
 # ----------------------------------------------------------------
 # Scan ports

@@ -20,7 +20,7 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 # and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
-source constraints/corr_top_common.sdc
+source [file join [file dirname [info script]] corr_top_common.sdc]
 
 # ----------------------------------------------------------------
 # Scan ports

@@ -1,0 +1,231 @@
+# ----------------------------------------------------------------
+# handoff_read.tcl
+# Read check of the collected hand-off views
+# ----------------------------------------------------------------
+
+source flow/scripts/platform.tcl
+
+set read_kind   $::env(READ_KIND)
+set level       $::env(LEVEL)
+set handoff_dir $::env(HANDOFF_DIR)
+set report_file [file normalize $::env(REPORT)]
+set sram_master fakeregfile_64x64
+
+source flow/$level/design.tcl
+
+# ----------------------------------------------------------------
+# Verdict and messages
+# ----------------------------------------------------------------
+
+proc verdict {status text} {
+  set line "READ $status $::read_kind $text"
+  file mkdir [file dirname $::report_file]
+  set channel [open $::report_file a]
+  puts $channel $line
+  close $channel
+  puts $line
+  exit [expr {$status eq "PASS" ? 0 : 1}]
+}
+
+proc collected {level folder file} {
+  set path $::handoff_dir/$level/$folder/$file
+  if {![file isfile $path] || ![file readable $path]} {
+    verdict FAIL "$path: missing from the hand-off"
+  }
+  return $path
+}
+
+# Runs one read and fails on an error or on any warning it prints, so
+# that a line the reader skipped is not passed over.
+proc checked {step body} {
+  if {[info commands utl::teeStringBegin] ne ""} {
+    utl::teeStringBegin
+    set status [catch {uplevel 1 $body} result]
+    set text [utl::teeStringEnd]
+  } else {
+    sta::redirect_string_begin
+    set status [catch {uplevel 1 $body} result]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+  }
+  if {[regexp -line -nocase {^\s*\[?(warning|error)\M.*$} $text message]} {
+    verdict FAIL "$step: [string trim $message]"
+  }
+  if {$status} {
+    verdict FAIL "$step: [string trim $result]"
+  }
+  return $result
+}
+
+# Output of a report command as text
+proc report_text {body} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $body} result]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    verdict FAIL "$body: [string trim $result]"
+  }
+  return $text
+}
+
+file delete $report_file
+
+# ----------------------------------------------------------------
+# Liberty alone
+# ----------------------------------------------------------------
+
+if {$read_kind eq "liberty"} {
+  set file [collected $level lib $::env(VIEW)]
+  checked "read_liberty $file" {read_liberty $file}
+
+  set cells [get_lib_cells -quiet */$level]
+  if {[llength $cells] != 1} {
+    verdict FAIL "$file: no cell $level"
+  }
+  set pins [get_lib_pins -quiet */$level/*]
+  if {![llength $pins]} {
+    verdict FAIL "$file: cell $level has no pins"
+  }
+  set library [get_name [lindex [get_libs *] 0]]
+  verdict PASS "$file: library $library, cell $level, [llength $pins] pins"
+}
+
+# ----------------------------------------------------------------
+# LEF alone
+# ----------------------------------------------------------------
+
+# The abstract carries no layers, so the kit's technology LEF is read
+# ahead of it.
+if {$read_kind eq "lef"} {
+  set file [collected $level lef $::env(VIEW)]
+  read_lef $tech_lef
+  checked "read_lef $file" {read_lef $file}
+
+  set master [[ord::get_db] findMaster $level]
+  if {$master eq "NULL"} {
+    verdict FAIL "$file: no macro $level"
+  }
+  set width  [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set pins   [llength [$master getMTerms]]
+  verdict PASS [format "%s: macro %s, %.3f x %.3f um, %d pins" $file $level $width $height $pins]
+}
+
+# ----------------------------------------------------------------
+# Timing session of one corner
+# ----------------------------------------------------------------
+
+if {$read_kind ne "session"} {
+  verdict FAIL "no read called $read_kind"
+}
+
+set corner      $::env(CORNER)
+set scratch_dir [file normalize $::env(SCRATCH_DIR)]
+
+# Standard cells
+
+suppress_msg 1212
+foreach flavour $cell_flavours {
+  foreach file [liberty_files $corner $flavour] {
+    if {[catch {read_liberty $file} result]} {
+      verdict FAIL "read_liberty $file: [string trim $result]"
+    }
+  }
+}
+
+# Macros at the top
+
+# The SRAM has a typical view only, which serves every corner.
+if {$level eq "corr_top"} {
+  if {[catch {read_liberty $sram_liberty} result]} {
+    verdict FAIL "read_liberty $sram_liberty: [string trim $result]"
+  }
+  set file [collected corr_tile lib corr_tile_$corner.lib]
+  checked "read_liberty $file" {read_liberty $file}
+}
+
+# Netlist and parasitics
+
+set netlist [collected $level netlist $level.v]
+checked "read_verilog $netlist" {read_verilog $netlist}
+checked "link_design $level" {link_design -no_black_boxes $level}
+
+set spef [collected $level spef ${level}_$corner.spef]
+checked "read_spef $spef" {read_spef $spef}
+
+# Drivers whose net reaches no other pin (the clock tree's dummy loads)
+# have no wire to extract, so they are not counted as missing.
+set annotation [report_text {report_parasitic_annotation -report_unannotated}]
+if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated]} {
+  verdict FAIL "report_parasitic_annotation: no driver count in [string trim $annotation]"
+}
+set missing {}
+foreach name [lrange [split [string trim $annotation] \n] 1 end] {
+  set name [string trim $name]
+  if {[string match Found* $name]} {
+    break
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    lappend missing $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "NULL" && [llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  verdict FAIL "$spef: [llength $missing] driven nets without parasitics, first [lindex $missing 0]"
+}
+
+# Constraints
+
+# An SDC that sources its common file by a path from the checkout root
+# is read from a folder whose constraints link points at the collected
+# SDC, so that the session reads no SDC of the checkout.
+set sdc_dir  [file normalize $handoff_dir/$level/sdc]
+set sdc_root $scratch_dir/sdc_root_${level}_$corner
+set sdc      [file normalize [collected $level sdc ${level}_func.sdc]]
+collected $level sdc ${level}_common.sdc
+file mkdir $sdc_root
+file delete $sdc_root/constraints
+file link -symbolic $sdc_root/constraints $sdc_dir
+
+set ::clock_tree_built 1
+set checkout [pwd]
+cd $sdc_root
+checked "read_sdc $sdc" {read_sdc $sdc}
+cd $checkout
+
+set problems [report_text {check_setup -verbose}]
+if {[string trim $problems] ne ""} {
+  verdict FAIL "check_setup: [lindex [split [string trim $problems] \n] 0]"
+}
+
+# One path each way
+
+set channel [open $report_file w]
+puts $channel "== $level, corner $corner, mode func, parasitics from $spef"
+close $channel
+
+set summary {}
+foreach side {max min} {
+  set path [report_text {report_checks -path_delay $side -group_path_count 1 -fields {slew capacitance} -digits 1}]
+
+  set channel [open $report_file a]
+  puts $channel $path
+  close $channel
+
+  if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $path match slack state]} {
+    verdict FAIL "report_checks -path_delay $side: no path reported"
+  }
+  lappend summary "$side slack $slack ps [string tolower $state]"
+}
+
+# Figures of the top rest on the SRAM's typical view at every corner.
+set estimate ""
+if {[llength [get_lib_cells -quiet */$sram_master]]} {
+  set estimate ", estimate on the typical-only SRAM Liberty"
+}
+verdict PASS "$level $corner: [join $summary {, }]$estimate"
