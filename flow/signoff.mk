@@ -5,33 +5,77 @@
 
 # Included from the root Makefile after both levels' flows.
 
-.PHONY: signoff signoff-tile signoff-top signoff-own
+.PHONY: signoff signoff-tile signoff-top signoff-own signoff-top-flow
 
-SIGNOFF_FULL := signoff run -j $(THREADS)
-SIGNOFF_OUT  := build/signoff
+SIGNOFF_OUT := build/signoff
 
-# Each level is built to GDS and its hand-off views first. The tile's
-# run must be complete before the top's, whose levels check reads it.
-# A failed verdict does not stop the own checks, but fails the target.
+# RELEASE=1 applies the release bars, at which nothing may be open.
+# RECORD=1 writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+
+# The tile's sign-off runs beside the top's flow, on the cores that the
+# flow leaves free.
+SIGNOFF_TILE_THREADS ?= 6
+
+# $(1) level, $(2) cores
+define signoff_level
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run -j $(2) $(SIGNOFF_FLAGS) signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) \
+	  > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	  status=$$?; tail -n 3 $(SIGNOFF_OUT)/$(1).log; exit $$status
+endef
+
+# ----------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------
+
 signoff-tile: tile-gds tile-views
-	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF_FULL) signoff/corr_tile.toml --out $(SIGNOFF_OUT)/corr_tile \
-	  > $(SIGNOFF_OUT)/corr_tile.log 2>&1; \
-	  status=$$?; tail -n 3 $(SIGNOFF_OUT)/corr_tile.log; exit $$status
+	$(call signoff_level,corr_tile,$(SIGNOFF_TILE_THREADS))
 
+signoff-top-flow: top-gds top-views top-image-routed top-hold-report
+
+# The top's run is made alone: beside the flat timing sessions, one was
+# stopped by the kernel for want of memory.
 signoff-top: top-gds top-views
-	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF_FULL) signoff/corr_top.toml --out $(SIGNOFF_OUT)/corr_top \
-	  > $(SIGNOFF_OUT)/corr_top.log 2>&1; \
-	  status=$$?; tail -n 3 $(SIGNOFF_OUT)/corr_top.log; exit $$status
+	$(call signoff_level,corr_top,$(THREADS))
 
-signoff-own: xcheck tile-scan top-scan flat-timing clock-report cell-report
+# Two at a time: the scan simulation of the top beside the rest.
+signoff-own: top-scan xcheck xcheck-netlist tile-scan flat-timing clock-report cell-report
+
+# ----------------------------------------------------------------
+# Whole run
+# ----------------------------------------------------------------
+
+# Phases: the tile to its views; the tile's sign-off beside the top's
+# flow; the own checks; the top's sign-off alone; the hand-off. A
+# failed target does not stop the later phases that can still run, but
+# fails the whole run. Each phase's wall time goes to phases.txt.
+SIGNOFF_SUBMAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) RELEASE=$(RELEASE) RECORD=$(RECORD)
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/phases.txt
 	@failed=""; \
-	  for target in signoff-tile signoff-top signoff-own; do \
-	    $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || failed="$$failed $$target"; \
-	  done; \
+	  phase() { echo "$$1 $$(( $$(date +%s) - $$2 )) s" >> $(SIGNOFF_OUT)/phases.txt; }; \
+	  start=$$(date +%s); \
+	  $(SIGNOFF_SUBMAKE) tile-gds tile-views tile-image-routed || failed="$$failed tile-flow"; \
+	  phase tile-flow $$start; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	  start=$$(date +%s); \
+	  $(SIGNOFF_SUBMAKE) signoff-tile > $(SIGNOFF_OUT)/signoff-tile.make.log 2>&1 & tile_job=$$!; \
+	  $(SIGNOFF_SUBMAKE) signoff-top-flow || failed="$$failed top-flow"; \
+	  wait $$tile_job || failed="$$failed signoff-tile"; \
+	  cat $(SIGNOFF_OUT)/signoff-tile.make.log; \
+	  phase tile-signoff-and-top-flow $$start; \
+	  start=$$(date +%s); \
+	  $(SIGNOFF_SUBMAKE) -k -j 2 signoff-own || failed="$$failed signoff-own"; \
+	  phase own-checks $$start; \
+	  start=$$(date +%s); \
+	  $(SIGNOFF_SUBMAKE) signoff-top || failed="$$failed signoff-top"; \
+	  phase top-signoff $$start; \
+	  start=$$(date +%s); \
+	  $(SIGNOFF_SUBMAKE) handoff || failed="$$failed handoff"; \
+	  phase handoff $$start; \
+	  cat $(SIGNOFF_OUT)/phases.txt; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every target passed"

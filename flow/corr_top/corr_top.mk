@@ -8,6 +8,7 @@
 
 .PHONY: top-synth top-floorplan top-place top-check
 .PHONY: top-cts top-route top-eco top-final top-gds top-views top-image-routed top-scan
+.PHONY: top-hold-report
 
 TOP_DESIGN := flow/corr_top
 TOP_BUILD  := build/corr_top
@@ -276,6 +277,18 @@ $(TOP_VIEWS)/%.sdc: constraints/%.sdc
 top-views: $(TOP_VIEWS)/corr_top.lef $(TOP_VIEWS)/corr_top.v \
   $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/corr_top_$(corner).lib $(TOP_VIEWS)/corr_top_$(corner).spef) \
   $(patsubst constraints/%,$(TOP_VIEWS)/%,$(TOP_SDC))
+
+# ----------------------------------------------------------------
+# Hold endpoints and hold buffers
+# ----------------------------------------------------------------
+
+$(TOP_BUILD)/reports/hold_fast.sha256: $(TOP_FINAL).odb $(TOP_ROUTE) flow/scripts/hold_report.tcl FORCE
+	$(stamp)
+
+$(TOP_BUILD)/reports/hold_fast.txt: $(TOP_BUILD)/reports/hold_fast.sha256
+	$(call run_stage,$(TOP_BUILD),hold_report,CORNER=fast $(TOP_ENV) $(OPENROAD) flow/scripts/hold_report.tcl)
+
+top-hold-report: $(TOP_BUILD)/reports/hold_fast.txt
 
 # ----------------------------------------------------------------
 # Scan shift through the top and the tiles
