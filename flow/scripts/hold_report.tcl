@@ -23,7 +23,7 @@ proc pin_owner {pin} {
   if {[get_property $pin is_port]} {
     return "port"
   }
-  return [get_property [get_property $pin lib_cell] name]
+  return [get_property [get_cells -of_objects $pin] ref_name]
 }
 
 file mkdir $report_dir
