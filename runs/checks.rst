@@ -30,10 +30,49 @@ scripts/check_floorplan.tcl        placed tile with one flop's SE moved from the
                                    buffered scan enable to its D net                has SE off scan_en``, exit 1
 =================================  ===============================================  ==============================================
 
-One weakness is known. With the reset of ``reg_ack`` removed, the four-state
-simulation still passes, because Icarus takes the else branch of an ``if`` on
-an unknown condition, and that branch clears ``reg_ack`` while ``reg_req`` is
-low. The unconnected-supply guard of the flow has not been seen to fail.
+With the reset of ``reg_ack`` removed, the four-state simulation of the RTL
+still passes, because Icarus takes the else branch of an ``if`` on an unknown
+condition, and that branch clears ``reg_ack`` while ``reg_req`` is low. The
+same testbench therefore also runs on the synthesized top and tile netlists
+with the platform's cell models (``tests/xcheck/run.sh --netlist``, ``make
+xcheck-netlist``, about 70 s), which carry the unknown through. It was seen
+failing on the bad inputs of the following table, made in a scratch folder;
+the first is kept as ``tests/cases/xcheck/reg_ack_no_reset.sed`` with its
+generator ``make_case.sh``.
+
+=================================  ===============================================  ==============================================
+check                              bad input                                        outcome
+=================================  ===============================================  ==============================================
+tests/xcheck/run.sh --netlist      top netlist synthesized from an RTL copy         ``XCHECK FAIL reg_ack is x at 30000 ps``,
+                                   without the reset of ``reg_ack``                 exit 1
+tests/xcheck/run.sh --netlist      tile netlist cut off at line 40000               ``XCHECK FAIL compile``, exit 1
+tests/xcheck/run.sh --netlist      tile netlist naming a cell that has no model     ``XCHECK FAIL compile``, exit 1
+tests/xcheck/run.sh --netlist      top netlist that calls ``$finish`` at time 0     ``XCHECK FAIL simulation ended without a
+                                                                                    verdict``, exit 1
+tests/xcheck/run.sh --netlist      tile netlist given in place of the top           ``XCHECK FAIL no module corr_top in ...``,
+                                                                                    exit 1
+tests/xcheck/run.sh --netlist      ``FLOW_HOME`` unset                              ``XCHECK FAIL FLOW_HOME not set``, exit 1
+make handoff                       tile Liberty, SPEF, LEF and GDS each cut in      each read fails, for example ``READ FAIL
+                                   half (``tests/cases/handoff/make_cases.sh``)     session read_spef ...: Error: 1670 ...
+                                                                                    syntax error``, ``READ FAIL gds ...:
+                                                                                    Unexpected end-of-file``
+make handoff                       tile SPEF cut at a net boundary                  ``9394 driven nets without parasitics``
+make handoff                       one tile Liberty view removed                    ``HANDOFF FAIL missing:
+                                                                                    build/corr_tile/views/corr_tile_fast.lib``
+make ci                            a target list with one target that does not      ``ci: 1 of 2 targets passed``, ``ci: failed:
+                                   exist (``CI_TARGETS="xcheck no-such-target"``)   no-such-target``, exit 2
+=================================  ===============================================  ==============================================
+
+The netlist run fails on the missing ``reg_ack`` reset by one cycle of
+margin: at the third ``cfg_clk`` edge the flop samples ``finish_access``
+while ``busy`` and the synchronised compute reset are still unknown. One
+edge later they are known, and the gates clear ``reg_ack`` too, so a change
+of the reset latency could hide the case again. Either run still misses a
+missing reset whose flop is overwritten before the check arms, or that
+reaches no checked output, since the testbench watches ports only, and it
+asserts both resets together from power-up only. The SRAM model stays
+behavioural, so an ``if`` on an unknown inside it is still taken as false.
+The unconnected-supply guard of the flow has not been seen to fail.
 
 Flat timing, clock and cell checks
 ==================================
