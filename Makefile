@@ -26,8 +26,8 @@ all: tile-place tile-image tile-check tile-cts tile-route tile-final tile-gds ti
 # reruns when the content of an input changes and never on its date alone.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # $(1) build folder, $(2) stage name, $(3) command

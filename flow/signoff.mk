@@ -5,7 +5,7 @@
 
 # Included from the root Makefile after both levels' flows.
 
-.PHONY: signoff signoff-tile signoff-top signoff-own signoff-top-flow
+.PHONY: signoff signoff-tile signoff-tile-run signoff-top signoff-own signoff-top-flow
 
 SIGNOFF_OUT := build/signoff
 
@@ -20,9 +20,9 @@ SIGNOFF_TILE_THREADS ?= 6
 # $(1) level, $(2) cores
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run -j $(2) $(SIGNOFF_FLAGS) signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) \
-	  > $(SIGNOFF_OUT)/$(1).log 2>&1; \
-	  status=$$?; tail -n 3 $(SIGNOFF_OUT)/$(1).log; exit $$status
+	status=0; signoff run -j $(2) $(SIGNOFF_FLAGS) signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) \
+	  > $(SIGNOFF_OUT)/$(1).log 2>&1 || status=$$?; \
+	  tail -n 3 $(SIGNOFF_OUT)/$(1).log; exit $$status
 endef
 
 # ----------------------------------------------------------------
@@ -30,6 +30,12 @@ endef
 # ----------------------------------------------------------------
 
 signoff-tile: tile-gds tile-views
+	$(call signoff_level,corr_tile,$(SIGNOFF_TILE_THREADS))
+
+# The whole run's tile sign-off names no prerequisite. Beside the top's
+# flow, a second make would test the tile's stage hashes at the same time
+# and race it for their files.
+signoff-tile-run:
 	$(call signoff_level,corr_tile,$(SIGNOFF_TILE_THREADS))
 
 signoff-top-flow: top-gds top-views top-image-routed top-hold-report
@@ -62,7 +68,7 @@ signoff:
 	  phase tile-flow $$start; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  start=$$(date +%s); \
-	  $(SIGNOFF_SUBMAKE) signoff-tile > $(SIGNOFF_OUT)/signoff-tile.make.log 2>&1 & tile_job=$$!; \
+	  $(SIGNOFF_SUBMAKE) signoff-tile-run > $(SIGNOFF_OUT)/signoff-tile.make.log 2>&1 & tile_job=$$!; \
 	  $(SIGNOFF_SUBMAKE) signoff-top-flow || failed="$$failed top-flow"; \
 	  wait $$tile_job || failed="$$failed signoff-tile"; \
 	  cat $(SIGNOFF_OUT)/signoff-tile.make.log; \
