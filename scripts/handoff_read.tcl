@@ -153,8 +153,9 @@ checked "link_design $level" {link_design -no_black_boxes $level}
 set spef [collected $level spef ${level}_$corner.spef]
 checked "read_spef $spef" {read_spef $spef}
 
-# Drivers whose net reaches no other pin (the clock tree's dummy loads)
-# have no wire to extract, so they are not counted as missing.
+# Drivers whose net reaches no other pin (the clock tree's dummy loads,
+# inputs that the logic does not read) have no wire to extract, so they
+# are not counted as missing.
 set annotation [report_text {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated]} {
   verdict FAIL "report_parasitic_annotation: no driver count in [string trim $annotation]"
@@ -166,6 +167,9 @@ foreach name [lrange [split [string trim $annotation] \n] 1 end] {
     break
   }
   set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
   if {![llength $pin]} {
     lappend missing $name
     continue
