@@ -167,14 +167,14 @@ foreach name [lrange [split [string trim $annotation] \n] 1 end] {
     break
   }
   set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $name]
-  }
-  if {![llength $pin]} {
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
     lappend missing $name
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net ne "NULL" && [llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     lappend missing $name
   }
