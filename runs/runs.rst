@@ -34,6 +34,11 @@ no.   run                                   stage       WNS      TNS      hold  
       pairs every 1.08 um, SRAM clock lead
 16    top, SRAM grid of pairs every         GDS         +43.6    0        +2.7    0         0    4,612 um2    top_routing.rst
       2.16 um
+17    clean make signoff, commit 48180e7    droute      -        -        -       0         -    -            clean_run.rst
+      (stopped: tile sign-off raced the
+      top flow's make)
+18    clean make signoff RELEASE=1,         sign-off    +43.6    0        +2.7    0         0    4,612 um2    clean_run.rst
+      commit 1d7f31f, both levels
 ====  ====================================  ==========  =======  =======  ======  ========  ===  ===========  ==============================
 
 RTL freeze
@@ -45,4 +50,28 @@ sign-off configuration. With the freeze, the top outline is the one derived
 from the placed tile and the row stack at 2:1 (522.18 x 261.09 um, design
 specification section 5.2), and it is held as a ``die_area_um2`` goal of at
 most 136,336 um2 in ``signoff/corr_top.toml``. A later RTL change needs a
-reason from a report, a review finding or a failing test.
+reason from a report, a review finding or a failing test. The locked limits
+now carry each level's outline as a ``die_area_um2`` goal (7,606 um2 for the
+tile, 136,337 um2 for the top), and the top's own copy of the goal was
+dropped.
+
+Continuous integration
+======================
+
+CI runs ``make ci THREADS=8`` from ``.ci/run``. Since commit ``d733709`` it
+takes the tile only through placement, with the top synthesized against the
+placed tile's views. The timed run is given in the following table.
+
+==============  ==========================================================
+item            value
+==============  ==========================================================
+commit          ``48180e7``
+command         ``.ci/run`` on a fresh clone, empty build folder, empty HOME
+result          ``ci: 6 of 6 targets passed``, exit 0
+wall time       920 s, beside a clean build's tile detailed routing on the
+                same 15 cores (8 threads each)
+before          60 to 95 minutes, with the tile routed to its views
+==============  ==========================================================
+
+The bench, coverage and mutants at both levels took about 9 minutes of it
+(top mutants 313 s, tile mutants 96 s).
