@@ -6,8 +6,9 @@ Algieba-CORR integration notes
 ``corr_tile`` instances in two rows of four and sixteen ``fakeregfile_64x64``
 SRAMs, and it runs at 943 ps on ``clk``, with the register port on
 ``cfg_clk`` at 10 ns. These notes give what the chip needs to place, power,
-clock and time the block. Run numbers are those of the run table. A figure
-that no recorded run gives reads *to be measured by the release run*.
+clock and time the block. Run numbers are those of the run table. Run 18 is
+the clean sign-off run of both levels (commit 1d7f31f), whose flow stages
+rebuilt the layouts of tile run 9 and top run 16.
 
 1 Outline and pins
 ==================
@@ -134,7 +135,9 @@ M8     horizontal  y = 5.16 + 6k                 y = 8.16 + 6k
 =====  ==========  ============================  ============================
 
 The M9 centres agree with the feed points that the floorplan of top run 16
-wrote. The northmost M8 strap is to be measured by the release run.
+wrote. In the final DEF of run 18, M8 holds 43 VSS straps from y = 5.16 to
+257.16 um and 42 VDD straps from y = 8.16 to 254.16 um, so the northmost
+strap is VSS at y = 257.16 um.
 
 3.2 Feed points
 ---------------
@@ -176,8 +179,9 @@ top    1.6%   1.40%  1.38%  top run 16
 block  2.0%   1.71%  1.67%  runs 9 and 16
 =====  =====  =====  =====  ============
 
-The top's figure was judged with each SRAM at 8.33 mW (section 10). The
-release run repeats both checks on a clean build.
+The top's figure was judged with each SRAM at 8.33 mW (section 10). Run 18
+repeated both checks on a clean build and gave the same figures: tile 0.306%
+on VDD and 0.293% on VSS, top 1.399% and 1.376%.
 
 3.4 Power
 ---------
@@ -219,15 +223,32 @@ earliest   434.4 ps    340.6 ps    279.1 ps    -
 spread     81.2 ps     65.7 ps     66.0 ps     100 ps
 =========  ==========  ==========  ==========  ==========
 
-The report passed at all three corners. The figures of the following table
-are not in the records.
+The report passed at all three corners. The flat clock report of run 18
+gave the same figures, and the ``cfg_clk`` figures of the following table.
+``cfg_clk`` reaches only the 72 flip-flops of the register port, and its
+spread is small.
 
-=======================================  =================================
-figure                                   value
-=======================================  =================================
-``clk`` mean arrival at the registers    to be measured by the release run
-``cfg_clk`` insertion delay              to be measured by the release run
-=======================================  =================================
+=========  ==========  ==========  ==========
+figure     SS          TT          FF
+=========  ==========  ==========  ==========
+latest     123.8 ps    90.7 ps     72.4 ps
+earliest   120.2 ps    87.3 ps     68.8 ps
+=========  ==========  ==========  ==========
+
+The port budgets of section 5 count from the mean clock arrival at the
+registers on port paths, which sign-off's port skew check of run 18 gave as
+in the following table. They were not taken from the same starting point
+as the clock report's: for ``cfg_clk`` the sign-off mean lies 7 to 10 ps
+below the clock report's range, and the cause was not traced. Use these for
+the port budgets and the clock report's for the chip's clock tree.
+
+===========================================  ========  ========  ========
+figure                                       SS        TT        FF
+===========================================  ========  ========  ========
+``clk``, mean of 307 port registers          447.9 ps  345.6 ps  287.2 ps
+``clk``, largest distance from the mean      12.4 ps   16.6 ps   24.0 ps
+``cfg_clk``, mean of 67 port registers       113.5 ps  83.0 ps   65.9 ps
+===========================================  ========  ========  ========
 
 5 Port timing
 =============
@@ -339,11 +360,26 @@ all     -                  -          scan flip-flops, with no other      33,326
                                       flip-flop or latch
 ======  =================  =========  ==================================  ==============
 
-Each tile holds two chains of 1,715 flip-flops (tile run 9). The length of
-each of chains 0 to 7 is to be measured by the release run. On the placed
-netlist of top run 10, chain 0 came out inverted at its ``scan_out`` and
-chain 8 in phase (Top: scan, clock trunk and routing trials, section 1).
-The polarity of chains 1 to 7 is to be measured by the release run.
+Each tile holds two chains of 1,715 flip-flops (tile run 9). The scan shift
+simulation of run 18 measured each chain's length and the polarity at its
+``scan_out``, as the following table gives. A chain is inverted when the
+bit shifted out is the complement of the bit shifted in, since ASAP7's scan
+flip-flop has only an inverted output. The tester must expect the values
+so.
+
+=====  ======  =========
+chain  length  scan_out
+=====  ======  =========
+0      4,159   inverted
+1      4,157   inverted
+2      4,157   inverted
+3      4,153   inverted
+4      4,157   inverted
+5      4,157   inverted
+6      4,157   inverted
+7      4,157   inverted
+8      72      in phase
+=====  ======  =========
 
 ``scan_en`` is one pin for all chains and drives the test enable of each
 clock gate. Mode ``shift`` holds it at 1 and shifts both clocks at 100 MHz.
@@ -379,8 +415,10 @@ level that places the SRAM. The read checks open each GDS in KLayout, each
 LEF in OpenROAD and each Liberty view in OpenSTA, and run one timing session
 a corner in mode ``func`` from the collected netlist, SPEF and SDC. The target
 ends with ``HANDOFF PASS`` and the file count, or with ``HANDOFF FAIL`` and
-the reads that failed. It has not yet run on a routed build. The release run
-makes the first hand-off.
+the reads that failed. On the build of run 18, with the read check as it
+stands now, it gave ``HANDOFF PASS 24 files``. The timing sessions' worst
+slacks equalled sign-off's: setup +58.3 ps at SS and hold +10.2 ps at FF
+for ``corr_tile``, and +43.6 ps and +2.7 ps for ``corr_top``.
 
 Each Liberty view is written in mode ``func`` from the final database with
 its corner's SPEF and without port drivers. The corners are given in the

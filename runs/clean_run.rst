@@ -87,9 +87,24 @@ it look it up as a port too. ``make handoff`` was then run again on the
 same build folder with the fixed script and gave ``HANDOFF PASS 24 files``
 (top sessions: max slack +414.8, +538.5 and +611.4 ps, min slack +35.5,
 +19.8 and +12.0 ps at SS, TT and FF, estimates on the typical-only SRAM
-Liberty). Those session slacks come from the views as read alone and were
-not compared with sign-off's. A full ``make signoff RELEASE=1`` at the
-fixed commit has not been run.
+Liberty). Those slacks were the first path group's of each session (the
+reset input's max delay and the register port), not the worst. The read
+check now takes the worst slack over all groups from
+``report_worst_slack``. Run on the same build again with that script, the
+sessions gave the worst slacks of the following table, equal to sign-off's
+setup at SS and hold at FF of both levels. The first version of the new
+summary parsed no ``max`` word in the line ``worst slack max 43.6`` and
+failed all six sessions, as a check that cannot read its input must.
+
+=========  ==============  ==============  ==============
+level      SS max, min     TT max, min     FF max, min
+=========  ==============  ==============  ==============
+corr_tile  +58.3, +29.3    +255.6, +16.9   +360.8, +10.2
+corr_top   +43.6, +8.2     +159.3, +11.3   +221.4, +2.7
+=========  ==============  ==============  ==============
+
+A full ``make signoff RELEASE=1`` at the fixed commit was not part of this
+run.
 
 4 Own checks
 ============

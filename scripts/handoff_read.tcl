@@ -213,6 +213,8 @@ set channel [open $report_file w]
 puts $channel "== $level, corner $corner, mode func, parasitics from $spef"
 close $channel
 
+# The report gives the worst path of each path group; the summary gives
+# the worst slack over all groups, which report_worst_slack prints.
 set summary {}
 foreach side {max min} {
   set path [report_text {report_checks -path_delay $side -group_path_count 1 -fields {slew capacitance} -digits 1}]
@@ -221,10 +223,15 @@ foreach side {max min} {
   puts $channel $path
   close $channel
 
-  if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $path match slack state]} {
+  if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $path]} {
     verdict FAIL "report_checks -path_delay $side: no path reported"
   }
-  lappend summary "$side slack $slack ps [string tolower $state]"
+  set worst [report_text {report_worst_slack -$side -digits 1}]
+  if {![regexp {^\s*worst slack (?:max |min )?(-?[0-9.]+)\s*$} $worst match slack]} {
+    verdict FAIL "report_worst_slack -$side: no slack in [string trim $worst]"
+  }
+  set state [expr {$slack < 0 ? "violated" : "met"}]
+  lappend summary "worst $side slack $slack ps $state"
 }
 
 # Figures of the top rest on the SRAM's typical view at every corner.
