@@ -39,6 +39,8 @@ no.   run                                   stage       WNS      TNS      hold  
       top flow's make)
 18    clean make signoff RELEASE=1,         sign-off    +43.6    0        +2.7    0         0    4,612 um2    clean_run.rst
       commit 1d7f31f, both levels
+19    release run, make signoff RELEASE=1,  sign-off    +43.6    0        +2.7    0         0    4,612 um2    release_run.rst
+      commit c5aef52, both levels
 ====  ====================================  ==========  =======  =======  ======  ========  ===  ===========  ==============================
 
 RTL freeze
@@ -65,11 +67,13 @@ placed tile's views. The timed run is given in the following table.
 ==============  ==========================================================
 item            value
 ==============  ==========================================================
-commit          ``48180e7``
-command         ``.ci/run`` on a fresh clone, empty build folder, empty HOME
+commit          ``c5aef52``
+command         ``.ci/run`` on a fresh clone, empty build folder, empty HOME,
+                at nice 10
 result          ``ci: 6 of 6 targets passed``, exit 0
-wall time       920 s, beside a clean build's tile detailed routing on the
-                same 15 cores (8 threads each)
+wall time       854 s, beside the release run's tile flow on the same 15
+                cores (8 threads each); 920 s on ``48180e7`` beside a clean
+                build's tile detailed routing
 before          60 to 95 minutes, with the tile routed to its views
 ==============  ==========================================================
 

@@ -15,7 +15,7 @@ Run numbers refer to `runs/runs.rst`; sign-off figures are those recorded in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV | 943 ps period | tile +58.3 ps, top +43.6 ps (sign-off, extracted) | runs 9, 16; clean run 18 `1d7f31f` |
+| setup at SS, 5% OCV | 943 ps period | tile +58.3 ps, top +43.6 ps (sign-off, extracted) | runs 9, 16; release run 19 `c5aef52` |
 | hold at SS, TT, FF | no negative slack | tile +10.2 ps, top +2.7 ps worst (FF, sign-off) | runs 9, 16 |
 | flat timing, top and tiles | met | every mode and corner; setup +30.3 ps at SS, hold +2.7 ps at FF | run 16, `make flat-timing` |
 | clock insertion, skew | at most 595 ps, 100 ps | 515.6 ps and 81.2 ps at SS (flat, extracted) | run 16, `make clock-report` |
@@ -32,19 +32,19 @@ Run numbers refer to `runs/runs.rst`; sign-off figures are those recorded in
 
 ## Status
 
-The design is **signed off**. One `make signoff THREADS=8 RELEASE=1` from a
-clean checkout of commit `1d7f31f`, with an empty build folder, gave
+The design is **signed off** and released as **1.0** (tag `v1.0`). The
+release run, one `make signoff THREADS=8 RELEASE=1` from a clean checkout of
+commit `c5aef52` with an empty build folder (the tagged commit differs from it only in documents that the build does not read), gave
 `SIGNOFF PASS corr_tile: 27 passed` and `SIGNOFF PASS corr_top: 30 passed`
-under the release bars, and every own check passed (run 18,
-`runs/clean_run.rst`, 209 minutes). It reproduced the figures of the
-stage-by-stage runs 9 and 16. Its last phase, `make handoff`, failed on a
-fault of its own read check; after the fix (commits `5ce0873` and the next),
-`make handoff` on the same build gave `HANDOFF PASS 24 files`. A full
-release run at the fixed commit has not been made, and no `v1.0` tag is set.
+under the release bars, every own check passed, and `make handoff` gave
+`HANDOFF PASS 24 files` (run 19, `runs/release_run.rst`, 221 minutes).
+It rebuilt the layouts of the clean run 18 (`1d7f31f`) and of the
+stage-by-stage runs 9 and 16 with the same figures. The release notes are
+in `doc/release_notes.rst`.
 
 The RTL is frozen at commit `e5015a5`. The outline of each level is held
 as a locked `die_area_um2` goal. Nothing is listed in `signoff/pending`.
-CI took 920 s (`runs/runs.rst`).
+CI took 854 s on `c5aef52` (`runs/runs.rst`).
 
 ## Notes
 
