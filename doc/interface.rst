@@ -147,7 +147,7 @@ code   phase     activity
 2      FLUSH     the last counts are dumped into the cube
 3      SETTLE    waiting for the last cube writes
 4      READOUT   the cube is streamed on the ``dma_`` port
-5      CLEAR     clearing pass after a compute-domain reset (at most 200 cycles)
+5      CLEAR     clearing pass of 128 cycles after a compute-domain reset
 =====  ========  ==============================================================
 
 After READOUT the sequencer returns to IDLE and ``STATUS.FRAMES`` increments.
@@ -218,10 +218,13 @@ The register port is a four-phase handshake on ``cfg_clk``.
 4. The block lowers ``reg_ack``. The host may then start the next access.
 
 Every access passes to the compute domain and is performed there before it is
-acknowledged. An access is acknowledged within 12 ``cfg_clk`` cycles when both
-domains are out of reset. While the compute domain is in reset, accesses
-wait (section 7.2). Accesses are performed one at a time
-and in order.
+acknowledged. A request is taken at the first ``cfg_clk`` edge at which
+``reg_req`` is high, ``reg_ack`` is low and the register port is open
+(section 7.1). ``reg_ack`` rises at the third ``cfg_clk`` edge after the one
+that took the request, so a host that samples it on ``cfg_clk`` sees it high
+at the fourth. This holds for reads and writes, in every phase, at the nominal
+clocks. While the compute domain is in reset, accesses wait (section 7.2).
+Accesses are performed one at a time and in order.
 
 5.2 Register map
 ----------------
@@ -381,8 +384,9 @@ While the compute domain is in reset:
 * ``ENABLE``, ``FRAME_LEN`` and ``OFFSET_g`` keep their values;
 * register accesses are not acknowledged.
 
-After the compute domain leaves reset it runs the CLEAR phase (at most 200
-cycles), then becomes IDLE. The slot counter restarts, so software must align
+After the compute domain leaves reset it runs the CLEAR phase for 128 cycles,
+from clk edge 4 to edge 131 after ``rst_n`` rises, and is IDLE from edge 132
+(section 7.1). The slot counter restarts, so software must align
 it again. An access that was waiting, or that was in progress when the reset
 arrived, is performed in full after the CLEAR phase has started and is
 acknowledged once. A write is then stored, a read returns the value after the

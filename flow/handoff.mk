@@ -8,13 +8,17 @@
 
 .PHONY: handoff
 
-RELEASE_NUMBER ?= 1.0
+RELEASE_NUMBER ?= 1.0.1
 LEVELS         ?= corr_tile corr_top
 PYTHON_EXE     ?= python3
 
 HANDOFF_BUILD   := build/handoff
 HANDOFF_CHECK   := build/handoff_check
+HANDOFF_SDC     := build/handoff_sdc
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift
+HANDOFF_JOBS    ?= 3
+HANDOFF_READ    := scripts/handoff_read.tcl flow/scripts/platform.tcl
 
 ifneq ($(filter-out corr_tile corr_top,$(LEVELS)),)
   $(error LEVELS holds $(filter-out corr_tile corr_top,$(LEVELS)), not corr_tile or corr_top)
@@ -37,10 +41,49 @@ handoff_views = $(1):6_gds:gds:build/$(1)/final/$(1).gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(1):timing_model_$(corner):lib:build/$(1)/views/$(1)_$(corner).lib) \
   $(1):6_final:netlist:build/$(1)/final/$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1):6_final:spef:build/$(1)/final/$(1)_$(corner).spef) \
-  $(foreach mode,func shift common,$(1):constraints:sdc:constraints/$(1)_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(1):write_sdc:sdc:$(HANDOFF_SDC)/$(1)_$(mode)_$(corner).sdc))
 
 HANDOFF_ENTRIES := $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
 HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_ENTRIES),$(lastword $(subst :, ,$(entry))))
+
+# ----------------------------------------------------------------
+# Constraints as the chip reads them
+# ----------------------------------------------------------------
+
+# Each level, mode and corner gets one SDC, written by OpenROAD from the
+# final database with that corner's parasitics and the tree built. The
+# flow's SDC finds the port budgets' reference register with the sign-off
+# helper at each corner, so the written file names that register's clock
+# pin, sets the clocks propagated and reads no other file. Its header
+# names the commit and release, which are hashed with the inputs.
+
+# $(1) level, $(2) corner: the built files that the writing session reads
+handoff_sdc_inputs = build/$(1)/final/$(1).odb build/$(1)/final/$(1)_$(2).spef \
+  $(sort $(wildcard constraints/$(1)_*.sdc)) /opt/signoff/sdc.tcl \
+  $(if $(filter corr_top,$(1)),build/corr_tile/views/corr_tile_$(2).lib build/corr_tile/views/corr_tile.lef) \
+  flow/$(1)/design.tcl flow/scripts/load.tcl flow/scripts/platform.tcl flow/scripts/handoff_sdc.tcl
+
+handoff_sdc_env = $(if $(filter corr_top,$(1)),$(TOP_ENV),$(TILE_ENV))
+
+# $(1) level, $(2) mode, $(3) corner
+define handoff_sdc_rule
+$(HANDOFF_SDC)/$(1)_$(2)_$(3).sha256: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(call handoff_sdc_inputs,$(1),$(3)); \
+	  echo "release $(RELEASE_NUMBER) commit $$$$(git rev-parse HEAD)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(HANDOFF_SDC)/$(1)_$(2)_$(3).sdc: $(HANDOFF_SDC)/$(1)_$(2)_$(3).sha256
+	$$(call run_stage,$(HANDOFF_SDC),$(1)_$(2)_$(3),MODE=$(2) CORNER=$(3) RELEASE_NUMBER=$(RELEASE_NUMBER) \
+	  OUTPUT=$$@ $(call handoff_sdc_env,$(1)) $$(OPENROAD) flow/scripts/handoff_sdc.tcl)
+endef
+
+HANDOFF_SDC_FILES := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/$(level)_$(mode)_$(corner).sdc)))
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
 # ----------------------------------------------------------------
 # Collection and manifest
@@ -70,8 +113,6 @@ $(HANDOFF_BUILD)/MANIFEST: $(HANDOFF_CHECK)/views.sha256
 # keeps its verdict line in its .pass file, one that failed in .fail.
 read_level  = $(word 1,$(subst ., ,$(1)))
 read_corner = $(word 2,$(subst ., ,$(1)))
-
-HANDOFF_READ := scripts/handoff_read.tcl flow/scripts/platform.tcl
 
 # $(1) read name, $(2) command
 define handoff_verdict
@@ -120,20 +161,28 @@ $(HANDOFF_CHECK)/gds.%.pass: $(HANDOFF_CHECK)/gds.%.sha256
 	$(call handoff_verdict,gds.$*,$(PYTHON_EXE) scripts/handoff_manifest.py read-gds --design $* \
 	  --report $(HANDOFF_CHECK)/reports/gds.$*.txt $(HANDOFF_BUILD)/$*/gds/$*.gds)
 
-# Timing session of one corner, mode func
+# Timing session of one mode and corner on the hand-off SDC alone
 
-# $(1) level, $(2) corner: every file that the session reads
-session_files = $(HANDOFF_BUILD)/$(1)/netlist/$(1).v $(HANDOFF_BUILD)/$(1)/spef/$(1)_$(2).spef \
-  $(HANDOFF_BUILD)/$(1)/sdc/$(1)_func.sdc $(HANDOFF_BUILD)/$(1)/sdc/$(1)_common.sdc \
-  $(if $(filter corr_top,$(1)),$(HANDOFF_BUILD)/corr_tile/lib/corr_tile_$(2).lib) \
-  flow/$(1)/design.tcl $(HANDOFF_READ)
+# A session is named session.level.mode.corner.
+session_level  = $(word 1,$(subst ., ,$(1)))
+session_mode   = $(word 2,$(subst ., ,$(1)))
+session_corner = $(word 3,$(subst ., ,$(1)))
+
+# $(1) level, $(2) mode, $(3) corner: every file that the session reads
+session_files = $(HANDOFF_BUILD)/$(1)/netlist/$(1).v $(HANDOFF_BUILD)/$(1)/spef/$(1)_$(3).spef \
+  $(HANDOFF_BUILD)/$(1)/sdc/$(1)_$(2)_$(3).sdc \
+  $(if $(filter corr_top,$(1)),$(HANDOFF_BUILD)/corr_tile/lib/corr_tile_$(3).lib) \
+  $(SIGNOFF_OUT)/$(1)/report.json flow/$(1)/design.tcl $(HANDOFF_READ)
+
+session_arguments = $(call session_level,$(1)) $(call session_mode,$(1)) $(call session_corner,$(1))
 
 $(HANDOFF_CHECK)/session.%.sha256: FORCE
-	$(call check_stamp,$(call session_files,$(call read_level,$*),$(call read_corner,$*)))
+	$(call check_stamp,$(call session_files,$(call session_arguments,$*)))
 
 $(HANDOFF_CHECK)/session.%.pass: $(HANDOFF_CHECK)/session.%.sha256
-	$(call handoff_verdict,session.$*,READ_KIND=session $(call handoff_read_env,session.$*,$(call read_level,$*)) \
-	  CORNER=$(call read_corner,$*) $(STA) scripts/handoff_read.tcl)
+	$(call handoff_verdict,session.$*,READ_KIND=session $(call handoff_read_env,session.$*,$(call session_level,$*)) \
+	  MODE=$(call session_mode,$*) CORNER=$(call session_corner,$*) \
+	  SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(call session_level,$*)/report.json $(STA) scripts/handoff_read.tcl)
 
 # ----------------------------------------------------------------
 # Hand-off
@@ -141,14 +190,15 @@ $(HANDOFF_CHECK)/session.%.pass: $(HANDOFF_CHECK)/session.%.sha256
 
 HANDOFF_READS := $(foreach level,$(LEVELS),gds.$(level) lef.$(level) \
   $(foreach corner,$(HANDOFF_CORNERS),liberty.$(level).$(corner)) \
-  $(foreach corner,$(HANDOFF_CORNERS),session.$(level).$(corner)))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),session.$(level).$(mode).$(corner))))
 
 # Every read runs, so that one failure does not hide the others.
 handoff:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) $(HANDOFF_SDC_FILES)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF_BUILD)/MANIFEST
 	@mkdir -p $(HANDOFF_CHECK)/logs
 	@status=0; \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(HANDOFF_JOBS) \
 	    $(foreach read,$(HANDOFF_READS),$(HANDOFF_CHECK)/$(read).pass) > $(HANDOFF_CHECK)/logs/reads.log 2>&1 \
 	    || status=$$?; \
 	  failed=""; \

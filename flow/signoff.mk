@@ -5,7 +5,7 @@
 
 # Included from the root Makefile after both levels' flows.
 
-.PHONY: signoff signoff-tile signoff-tile-run signoff-top signoff-own signoff-top-flow
+.PHONY: signoff signoff-tile signoff-tile-run signoff-top signoff-own signoff-top-flow signoff-hashes
 
 SIGNOFF_OUT := build/signoff
 
@@ -49,13 +49,32 @@ signoff-top: top-gds top-views
 signoff-own: top-scan xcheck xcheck-netlist tile-scan flat-timing clock-report cell-report
 
 # ----------------------------------------------------------------
+# Layout hashes
+# ----------------------------------------------------------------
+
+# The sha256 of every stage's output, in stage order, lets another build
+# be compared with this one stage by stage. The final DEF and GDS of each
+# level are printed as well.
+SIGNOFF_HASHES := $(SIGNOFF_OUT)/stage_hashes.txt
+
+signoff-hashes:
+	@mkdir -p $(SIGNOFF_OUT)
+	@for level in corr_tile corr_top; do \
+	  find build/$$level build/$$level/final -maxdepth 1 -type f \
+	    \( -name '*.v' -o -name '*.odb' -o -name '*.def' -o -name '*.spef' -o -name '*.gds' \) | sort; \
+	  done | xargs -r sha256sum > $(SIGNOFF_HASHES)
+	@for file in $(foreach level,corr_tile corr_top,build/$(level)/final/$(level).def build/$(level)/final/$(level).gds); do \
+	  grep -E "  $$file$$" $(SIGNOFF_HASHES) || { echo "signoff-hashes: $$file missing"; exit 1; }; done
+
+# ----------------------------------------------------------------
 # Whole run
 # ----------------------------------------------------------------
 
 # Phases: the tile to its views; the tile's sign-off beside the top's
-# flow; the own checks; the top's sign-off alone; the hand-off. A
-# failed target does not stop the later phases that can still run, but
-# fails the whole run. Each phase's wall time goes to phases.txt.
+# flow; the own checks; the top's sign-off alone; the hand-off; the
+# layout hashes. A failed target does not stop the later phases that can
+# still run, but fails the whole run. Each phase's wall time goes to
+# phases.txt.
 SIGNOFF_SUBMAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) RELEASE=$(RELEASE) RECORD=$(RECORD)
 
 signoff:
@@ -82,6 +101,7 @@ signoff:
 	  start=$$(date +%s); \
 	  $(SIGNOFF_SUBMAKE) handoff || failed="$$failed handoff"; \
 	  phase handoff $$start; \
+	  $(SIGNOFF_SUBMAKE) signoff-hashes || failed="$$failed signoff-hashes"; \
 	  cat $(SIGNOFF_OUT)/phases.txt; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every target passed"

@@ -57,3 +57,42 @@ inside the circular buffer and change no output. That run read::
 The tile bench does not check ``dump_index`` and ``dump_count`` while
 ``dump_valid`` is low, nor scan, and it was seen to fail on a copy of the tile
 without the valid gate of the effective word (7,606 errors in one run).
+
+3 Exact CLEAR and acknowledge figures
+=====================================
+
+The interface specification now gives the CLEAR phase as exactly 128 clk
+cycles (edges 4 to 131 after ``rst_n`` rises, IDLE from edge 132) and the
+acknowledge as the third ``cfg_clk`` edge after the edge that took the
+request. The top bench, which is also the main bench of ``corr_tile``,
+checks both. Every completed access must raise ``reg_ack`` at exactly that
+edge, a start held through the reset must act at edge 132 (run
+``release``), and a STATUS read must read CLEAR before edge 132 and not
+after edge 131. The tile bench alone sees neither figure, because CLEAR
+belongs to the top's sequencer and the register port to the top.
+
+Each figure was seen to fail by one in each direction, on scratch copies of
+the bench package with one constant changed. The lines were::
+
+    MISMATCH power-up and reset values: read of DEPTH acknowledged at cfg_clk edge 3 after the first edge after the request, expected 2
+    MISMATCH first start after rst_n: start waiting through the reset acted at edge 132 after rst_n rose, expected 131
+
+with ``expected 4`` and ``expected 133`` for the other direction. The STATUS
+rule alone cannot resolve one cycle, since a read's window spans about 32
+clk edges, so only run ``release`` catches a CLEAR phase one cycle short or
+long. The workload run passed with the constant at 127 and at 129.
+
+With the checks in, the eleven bench runs passed in sign-off at both levels
+(``--only bench,coverage,mutants``). The results are given in the following
+table.
+
+=========  ======================================  ======================================
+check      corr_top                                corr_tile
+=========  ======================================  ======================================
+bench      15 of 15 items                          13 of 13 items
+coverage   3 of 3 items                            3 of 3 items, 100% lines and branches
+mutants    30 of 30 and 19 of 20, survivor 94      30 of 30 and 19 of 20, survivor 107
+           (``u_reg_file.request_new``), 485 s     (``write_pointer <= '0``), 215 s
+=========  ======================================  ======================================
+
+The survivors are those of section 2.

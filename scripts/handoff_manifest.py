@@ -37,6 +37,29 @@ def parse_entries(entries):
     return views
 
 
+CORNER_TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
+
+# What the chip uses a view for, as the manifest's last column says it
+def view_use(view):
+    name = os.path.splitext(os.path.basename(view["path"]))[0]
+    corner = name.rsplit("_", 1)[-1]
+    tag = CORNER_TAGS.get(corner, corner)
+    if view["folder"] == "sdc":
+        mode = name[len(view["level"]) + 1:].rsplit("_", 1)[0]
+        return f"mode {mode} at {tag} with {view['level']}_{corner}.spef and the {tag} Liberty"
+    uses = {
+        "gds": "layout",
+        "lef": "abstract for placement and routing",
+        "lib": f"timing model at {tag}",
+        "netlist": "final netlist",
+        "spef": f"parasitics at {tag}",
+    }
+    if view["folder"] not in uses:
+        sys.exit(f"handoff: no use known for folder {view['folder']}")
+    return uses[view["folder"]]
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -93,9 +116,10 @@ def collect(arguments):
             arguments.release,
             commit,
             "typical-only" if typical_only else "-",
+            view_use(view),
         ]))
 
-    text = "path,stage,sha256,release,commit,sram_liberty\n" + "\n".join(rows) + "\n"
+    text = "path,stage,sha256,release,commit,sram_liberty,use\n" + "\n".join(rows) + "\n"
     with open(os.path.join(arguments.handoff, "MANIFEST"), "w") as stream:
         stream.write(text)
     print(f"handoff: {len(rows)} files of release {arguments.release} at {commit}")

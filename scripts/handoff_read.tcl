@@ -112,15 +112,39 @@ if {$read_kind eq "lef"} {
 }
 
 # ----------------------------------------------------------------
-# Timing session of one corner
+# Timing session of one mode and corner
 # ----------------------------------------------------------------
 
 if {$read_kind ne "session"} {
   verdict FAIL "no read called $read_kind"
 }
 
+set mode        $::env(MODE)
 set corner      $::env(CORNER)
 set scratch_dir [file normalize $::env(SCRATCH_DIR)]
+
+# A hand-off SDC is read on its own, so it may neither source another
+# file nor name a path, and its text is checked before anything is
+# loaded. Hierarchical names use / inside a get_ command, so a path is a
+# word that begins with / or ~, or holds ../ or ./.
+set sdc [collected $level sdc ${level}_${mode}_$corner.sdc]
+set channel [open $sdc r]
+set number 0
+while {[gets $channel line] >= 0} {
+  incr number
+  if {[regexp {^\s*#} $line]} {
+    continue
+  }
+  if {[regexp {(?:^|[\s;\[])(source|read_sdc|read_\w+|open|exec|file|glob|load|package|cd|info\s+script)\M} $line match command]} {
+    close $channel
+    verdict FAIL "$sdc line $number: command $command reads outside the file: [string trim $line]"
+  }
+  if {[regexp {(?:^|[\s\{\[\"])((?:/|~)\S*|\S*\.\.?/\S*)} $line match path]} {
+    close $channel
+    verdict FAIL "$sdc line $number: path $path outside the hand-off folder: [string trim $line]"
+  }
+}
+close $channel
 
 # Standard cells
 
@@ -183,39 +207,38 @@ if {[llength $missing]} {
   verdict FAIL "$spef: [llength $missing] driven nets without parasitics, first [lindex $missing 0]"
 }
 
-# Constraints
+# ----------------------------------------------------------------
+# Hand-off SDC
+# ----------------------------------------------------------------
 
-# An SDC that sources its common file by a path from the checkout root
-# is read from a folder whose constraints link points at the collected
-# SDC, so that the session reads no SDC of the checkout.
-set sdc_dir  [file normalize $handoff_dir/$level/sdc]
-set sdc_root $scratch_dir/sdc_root_${level}_$corner
-set sdc      [file normalize [collected $level sdc ${level}_func.sdc]]
-collected $level sdc ${level}_common.sdc
-file mkdir $sdc_root
-file delete $sdc_root/constraints
-file link -symbolic $sdc_root/constraints $sdc_dir
-
-set ::clock_tree_built 1
-set checkout [pwd]
-cd $sdc_root
 checked "read_sdc $sdc" {read_sdc $sdc}
-cd $checkout
 
-set problems [report_text {check_setup -verbose}]
-if {[string trim $problems] ne ""} {
-  verdict FAIL "check_setup: [lindex [split [string trim $problems] \n] 0]"
+# check_setup must give what it gave in the session that wrote the file,
+# whose summary the header holds.
+set channel [open $sdc r]
+set text [read $channel]
+close $channel
+if {![regexp -line {^# check_setup\s+(.*)$} $text match expected]} {
+  verdict FAIL "$sdc: no check_setup line in the header"
+}
+set problems [string trim [report_text {check_setup}]]
+set found [expr {$problems eq "" ? "clean" : [join [lmap line [split $problems \n] {
+  regsub {^Warning: } [string trim $line] {}}] "; "]}]
+if {$found ne [string trim $expected]} {
+  verdict FAIL "check_setup: $found, where the writing session gave $expected"
 }
 
-# One path each way
+# ----------------------------------------------------------------
+# Worst paths against sign-off
+# ----------------------------------------------------------------
 
 set channel [open $report_file w]
-puts $channel "== $level, corner $corner, mode func, parasitics from $spef"
+puts $channel "== $level, mode $mode, corner $corner, [file tail $sdc], parasitics from $spef"
 close $channel
 
 # The report gives the worst path of each path group; the summary gives
 # the worst slack over all groups, which report_worst_slack prints.
-set summary {}
+set slacks {}
 foreach side {max min} {
   set path [report_text {report_checks -path_delay $side -group_path_count 1 -fields {slew capacitance} -digits 1}]
 
@@ -226,12 +249,57 @@ foreach side {max min} {
   if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $path]} {
     verdict FAIL "report_checks -path_delay $side: no path reported"
   }
-  set worst [report_text {report_worst_slack -$side -digits 1}]
+  set worst [report_text {report_worst_slack -$side -digits 2}]
   if {![regexp {^\s*worst slack (?:max |min )?(-?[0-9.]+)\s*$} $worst match slack]} {
     verdict FAIL "report_worst_slack -$side: no slack in [string trim $worst]"
   }
-  set state [expr {$slack < 0 ? "violated" : "met"}]
-  lappend summary "worst $side slack $slack ps $state"
+  dict set slacks $side $slack
+}
+
+# Sign-off times each mode at the slow and fast corners in a session of
+# its own, and its figures are in ns. A corner that it does not time is
+# named in the verdict, and its slacks are reported uncompared.
+package require json
+
+set signoff_report $::env(SIGNOFF_REPORT)
+if {![file isfile $signoff_report]} {
+  verdict FAIL "$signoff_report: no sign-off report to compare with"
+}
+set channel [open $signoff_report r]
+set report [json::json2dict [read $channel]]
+close $channel
+set figures [dict get $report figures]
+dict for {name check} [dict get $report checks] {
+  if {[dict exists $check figures]} {
+    set figures [dict merge [dict get $check figures] $figures]
+  }
+}
+
+set tolerance 0.5
+set timed [lsearch -all -inline -regexp [dict keys $figures] "^(setup|hold)_slack_${mode}_\[a-z\]+_ns\$"]
+if {![llength $timed]} {
+  verdict FAIL "$signoff_report: no slack figure of mode $mode"
+}
+set timed_here [lsearch -all -inline -regexp $timed "_${corner}_ns\$"]
+
+set summary {}
+foreach {side check} {max setup min hold} {
+  set slack [dict get $slacks $side]
+  set key ${check}_slack_${mode}_${corner}_ns
+  if {![llength $timed_here]} {
+    lappend summary "$check $slack ps, sign-off times no $corner corner"
+    continue
+  }
+  if {![dict exists $figures $key]} {
+    verdict FAIL "$signoff_report: no figure $key"
+  }
+  set reference [expr {1000.0 * [dict get $figures $key]}]
+  set difference [expr {$slack - $reference}]
+  set entry [format "%s %.2f ps, sign-off %.2f ps" $check $slack $reference]
+  if {abs($difference) > $tolerance} {
+    verdict FAIL [format "%s %s %s: %s, %+.2f ps apart, more than %.1f" $level $mode $corner $entry $difference $tolerance]
+  }
+  lappend summary $entry
 }
 
 # Figures of the top rest on the SRAM's typical view at every corner.
@@ -239,4 +307,5 @@ set estimate ""
 if {[llength [get_lib_cells -quiet */$sram_master]]} {
   set estimate ", estimate on the typical-only SRAM Liberty"
 }
-verdict PASS "$level $corner: [join $summary {, }]$estimate"
+set setup_note [expr {$found eq "clean" ? "" : ", check_setup as written: $found"}]
+verdict PASS "$level $mode $corner: [join $summary {, }]$setup_note$estimate"

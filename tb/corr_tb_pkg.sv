@@ -17,8 +17,9 @@ package corr_tb_pkg;
   localparam int COMPUTE_RUN_EDGE = 4;
   localparam int PORT_OPEN_EDGE   = 3;
   localparam int ACK_AFTER_TAKEN  = 3;
-  localparam int FIRST_START_EDGE = 132;
-  localparam int CLEAR_MAX        = 200;
+  localparam int CLEAR_EDGES      = 128;
+  localparam int CLEAR_LAST_EDGE  = COMPUTE_RUN_EDGE + CLEAR_EDGES - 1;
+  localparam int FIRST_START_EDGE = CLEAR_LAST_EDGE + 1;
 
   // Every procedure lives in a class because Verilator inlines module tasks
   // at each call site, which makes this bench too large to compile.
@@ -183,6 +184,12 @@ package corr_tb_pkg;
     real    register_open_time    = 0.0;
     bit     register_open_exact   = 1'b1;
     int     first_access_checks   = 0;
+    int     ack_edge_checks       = 0;
+
+    // Time of clk edge CLEAR_LAST_EDGE after the last rst_n release, 0 until then
+    real    clear_last_edge_time  = 0.0;
+    int     clear_reads_inside    = 0;
+    int     clear_reads_after     = 0;
 
     // A release inside the window of an edge may be seen at either edge
     function bit clear_of_edge(real edge_time, real period);
@@ -554,9 +561,12 @@ package corr_tb_pkg;
             compute_exit_time = $realtime;
           if (rst_high_edges == COMPUTE_RUN_EDGE)
             compute_settled_time = $realtime;
+          if (rst_high_edges == CLEAR_LAST_EDGE)
+            clear_last_edge_time = $realtime;
         end else begin
           rst_low_edges++;
-          rst_high_edges = 0;
+          rst_high_edges       = 0;
+          clear_last_edge_time = 0.0;
         end
         if (rst_low_edges >= 5)
           outputs_judged = 1'b1;
@@ -682,12 +692,16 @@ package corr_tb_pkg;
       return (compute_left > register_left) ? compute_left : register_left;
     endfunction
 
-    // A request raised before the port opens is taken at the open edge
-    function void check_first_access(bit write, bit [5:0] address, real request_time);
-      real open_time;
-      bit  exact;
-      real expected;
-      real slack;
+    // reg_ack rises at edge ACK_AFTER_TAKEN after the cfg_clk edge that took
+    // the request. That is the first edge after the request, or the open edge
+    // for a request raised before the port opened.
+    function void check_ack_edge(bit write, bit [5:0] address, real request_time, real first_edge_time,
+                                 output real take_time);
+      real   open_time;
+      bit    exact;
+      real   expected;
+      real   slack;
+      string taken_at;
 
       open_time = compute_open_time;
       exact     = compute_open_exact;
@@ -697,16 +711,54 @@ package corr_tb_pkg;
       end else if (register_open_time > open_time - 0.001) begin
         exact = exact && register_open_exact;
       end
-      if (open_time <= request_time || open_time > ack_rise_time)
+
+      take_time = first_edge_time;
+      slack     = 0.0;
+      taken_at  = "the first edge after the request";
+      if (open_time > ack_rise_time) begin
+        take_time = 0.0;
+        return;
+      end
+      if (open_time > request_time) begin
+        first_access_checks++;
+        take_time = open_time;
+        slack     = exact ? 0.0 : cfg_period;
+        taken_at  = "the open edge";
+      end else begin
+        ack_edge_checks++;
+      end
+
+      expected = take_time + real'(ACK_AFTER_TAKEN) * cfg_period;
+      check(ack_rise_time > expected - slack - 0.001 && ack_rise_time < expected + slack + cfg_period / 2.0,
+            $sformatf("%s %s acknowledged at cfg_clk edge %0d after %s, expected %0d",
+                      write ? "write to" : "read of", register_name(address),
+                      int'($floor((ack_rise_time - take_time) / cfg_period + 0.01)), taken_at, ACK_AFTER_TAKEN));
+    endfunction
+
+    // PHASE is CLEAR for a read performed before the sequencer leaves CLEAR,
+    // that is, one whose acknowledge precedes clk edge CLEAR_LAST_EDGE + 1.
+    // A read taken after edge CLEAR_LAST_EDGE is performed outside CLEAR.
+    function void judge_clear_phase(bit [31:0] status, real take_time);
+      bit  steady;
+      real next_edge_time;
+
+      steady = drive.rst_n && compute_release_exact && take_time > 0.0
+            && rst_rise_time < take_time && rst_fall_time < rst_rise_time;
+      if (!steady)
         return;
 
-      first_access_checks++;
-      expected = open_time + real'(ACK_AFTER_TAKEN) * cfg_period;
-      slack    = exact ? 0.0 : cfg_period;
-      check(ack_rise_time > expected - slack - 0.001 && ack_rise_time < expected + slack + cfg_period / 2.0,
-            $sformatf("%s %s raised before the port opened acknowledged %0.1f cfg_clk cycles after the open edge, expected %0d",
-                      write ? "write to" : "read of", register_name(address),
-                      (ack_rise_time - open_time) / cfg_period, ACK_AFTER_TAKEN));
+      next_edge_time = clear_last_edge_time + clk_period;
+      if (clear_last_edge_time == 0.0 || ack_rise_time < next_edge_time - release_window) begin
+        clear_reads_inside++;
+        check(status_phase(status) == PHASE_CLEAR,
+              $sformatf("STATUS 0x%08h acknowledged before clk edge %0d after rst_n rose, expected PHASE CLEAR",
+                        status, FIRST_START_EDGE));
+      end else if (take_time > clear_last_edge_time + release_window) begin
+        clear_reads_after++;
+        check(status_phase(status) != PHASE_CLEAR,
+              $sformatf("STATUS 0x%08h taken after clk edge %0d after rst_n rose still reads PHASE CLEAR",
+                        status, CLEAR_LAST_EDGE));
+      end
     endfunction
 
     function real latest(real first, real second, real third);
@@ -724,6 +776,8 @@ package corr_tb_pkg;
                     output bit [31:0] read_data, output bit done);
       real request_time;
       real reference_time;
+      real first_edge_time;
+      real take_time;
       real cycles;
       bit  disturbed;
       bit  requested_in_reset;
@@ -745,11 +799,14 @@ package corr_tb_pkg;
       drive.reg_wdata    = data;
       drive.reg_req      = 1'b1;
       request_time       = $realtime;
+      first_edge_time    = 0.0;
       requested_in_reset = rst_low_edges >= 4;
       disturbed          = !resets_settled() || !access_open();
 
       forever begin
         @(posedge drive.cfg_clk);
+        if (first_edge_time == 0.0)
+          first_edge_time = $realtime;
         if (!drive.cfg_rst_n) begin
           @(negedge drive.cfg_clk);
           drive.reg_req = 1'b0;
@@ -762,10 +819,12 @@ package corr_tb_pkg;
           disturbed = 1'b1;
           continue;
         end
+        // Hang limit only; the acknowledge edge itself is judged below
         reference_time = latest(request_time, compute_settled_time, config_settled_time);
-        if ($realtime - reference_time > 13.0 * cfg_period) begin
-          fail($sformatf("%s %s not acknowledged within 12 cfg_clk cycles",
-                         write ? "write to" : "read of", register_name(address)));
+        if ($realtime - reference_time > real'(2 * PORT_OPEN_EDGE + ACK_AFTER_TAKEN + 2) * cfg_period) begin
+          fail($sformatf("%s %s not acknowledged %0d cfg_clk cycles after both resets ended",
+                         write ? "write to" : "read of", register_name(address),
+                         2 * PORT_OPEN_EDGE + ACK_AFTER_TAKEN + 2));
           @(negedge drive.cfg_clk);
           drive.reg_req = 1'b0;
           host_busy     = 1'b0;
@@ -775,11 +834,11 @@ package corr_tb_pkg;
 
       read_data      = sense.reg_rdata;
       done           = 1'b1;
-      check_first_access(write, address, request_time);
+      check_ack_edge(write, address, request_time, first_edge_time, take_time);
+      if (!write && address == ADDR_STATUS)
+        judge_clear_phase(read_data, take_time);
       reference_time = latest(request_time, compute_settled_time, config_settled_time);
       cycles         = (ack_rise_time - reference_time) / cfg_period;
-      check(cycles <= 12.0, $sformatf("%s %s acknowledged after %0.1f cfg_clk cycles",
-                                      write ? "write to" : "read of", register_name(address), cycles));
       if (!disturbed && cycles > ack_cycles_max)
         ack_cycles_max = cycles;
       if (requested_in_reset)
@@ -1748,16 +1807,21 @@ package corr_tb_pkg;
     // Run: resets in traffic, readout and frames
     // ----------------------------------------------------------------
 
-    // CLEAR lasts at most CLEAR_MAX cycles from the edge at which the compute domain runs
+    // CLEAR runs from edge COMPUTE_RUN_EDGE to edge CLEAR_LAST_EDGE after rst_n
+    // rises. STATUS is read once inside it where the time left allows, and
+    // once after it, when the sequencer must be idle.
     task check_clear_ended();
       bit [31:0] status;
-      int        limit;
-      limit = COMPUTE_RUN_EDGE - 1 + CLEAR_MAX;
-      while ($realtime < rst_rise_time + real'(limit) * clk_period)
+      int        read_edges;
+
+      read_edges = int'($ceil(4.0 * cfg_period / clk_period)) + 2;
+      if (drive.rst_n && rst_high_edges + read_edges < CLEAR_LAST_EDGE)
+        read_status(status);
+      while (!drive.rst_n || rst_high_edges < CLEAR_LAST_EDGE)
         @(posedge drive.clk);
       read_status(status);
       check(status_phase(status) == PHASE_IDLE,
-            $sformatf("STATUS 0x%08h %0d cycles after rst_n rose", status, limit));
+            $sformatf("STATUS 0x%08h after clk edge %0d after rst_n rose", status, CLEAR_LAST_EDGE));
     endtask
 
     task expect_cleared_status();
@@ -2163,9 +2227,11 @@ package corr_tb_pkg;
 
     // A tag one edge early is ignored and one at the first edge is counted
     task check_first_tags(bit register_side);
-      int     early_lane;
-      int     first_lane;
-      longint edge_number;
+      int        early_lane;
+      int        first_lane;
+      int        judged;
+      longint    edge_number;
+      bit [31:0] status;
 
       early_lane = random_between(0, 7);
       first_lane = (early_lane + random_between(1, 7)) % 8;
@@ -2189,6 +2255,10 @@ package corr_tb_pkg;
       check(edge_number == COMPUTE_RUN_EDGE, $sformatf("first tag placed at edge %0d", edge_number));
       wait_edges(8);
 
+      // The first read after the release is performed inside CLEAR
+      judged = clear_reads_inside;
+      read_status(status);
+      check(clear_reads_inside == judged + 1, "STATUS read after the release was not judged against CLEAR");
       expect_read(ADDR_DROP + 6'(early_lane), 0);
       expect_read(ADDR_DROP + 6'(first_lane), 1);
     endtask
@@ -2345,6 +2415,8 @@ package corr_tb_pkg;
       endcase
       $display("register ack latency at most %0.1f cfg_clk cycles", ack_cycles_max);
       $display("%0d accesses timed from a release", first_access_checks);
+      $display("%0d accesses timed from the first edge after the request", ack_edge_checks);
+      $display("%0d STATUS reads judged inside CLEAR, %0d after it", clear_reads_inside, clear_reads_after);
       finish_run();
     endtask
 
