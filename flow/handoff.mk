@@ -18,7 +18,7 @@ HANDOFF_SDC     := build/handoff_sdc
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
 HANDOFF_JOBS    ?= 3
-HANDOFF_READ    := scripts/handoff_read.tcl flow/scripts/platform.tcl
+HANDOFF_READ    := scripts/handoff_read.tcl flow/scripts/platform.tcl flow/scripts/clock_gate_liberty.tcl
 
 ifneq ($(filter-out corr_tile corr_top,$(LEVELS)),)
   $(error LEVELS holds $(filter-out corr_tile corr_top,$(LEVELS)), not corr_tile or corr_top)
@@ -62,7 +62,8 @@ HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_ENTRIES),$(lastword $(subst :, ,$(e
 handoff_sdc_inputs = build/$(1)/final/$(1).odb build/$(1)/final/$(1)_$(2).spef \
   $(sort $(wildcard constraints/$(1)_*.sdc)) /opt/signoff/sdc.tcl \
   $(if $(filter corr_top,$(1)),build/corr_tile/views/corr_tile_$(2).lib build/corr_tile/views/corr_tile.lef) \
-  flow/$(1)/design.tcl flow/scripts/load.tcl flow/scripts/platform.tcl flow/scripts/handoff_sdc.tcl
+  flow/$(1)/design.tcl flow/scripts/load.tcl flow/scripts/platform.tcl flow/scripts/handoff_sdc.tcl \
+  flow/scripts/clock_gate_liberty.tcl
 
 handoff_sdc_env = $(if $(filter corr_top,$(1)),$(TOP_ENV),$(TILE_ENV))
 
@@ -174,10 +175,8 @@ session_files = $(HANDOFF_BUILD)/$(1)/netlist/$(1).v $(HANDOFF_BUILD)/$(1)/spef/
   $(if $(filter corr_top,$(1)),$(HANDOFF_BUILD)/corr_tile/lib/corr_tile_$(3).lib) \
   $(SIGNOFF_OUT)/$(1)/report.json flow/$(1)/design.tcl $(HANDOFF_READ)
 
-session_arguments = $(call session_level,$(1)) $(call session_mode,$(1)) $(call session_corner,$(1))
-
 $(HANDOFF_CHECK)/session.%.sha256: FORCE
-	$(call check_stamp,$(call session_files,$(call session_arguments,$*)))
+	$(call check_stamp,$(call session_files,$(call session_level,$*),$(call session_mode,$*),$(call session_corner,$*)))
 
 $(HANDOFF_CHECK)/session.%.pass: $(HANDOFF_CHECK)/session.%.sha256
 	$(call handoff_verdict,session.$*,READ_KIND=session $(call handoff_read_env,session.$*,$(call session_level,$*)) \

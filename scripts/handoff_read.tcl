@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------
 
 source flow/scripts/platform.tcl
+source flow/scripts/clock_gate_liberty.tcl
 
 set read_kind   $::env(READ_KIND)
 set level       $::env(LEVEL)
@@ -151,7 +152,7 @@ close $channel
 suppress_msg 1212
 foreach flavour $cell_flavours {
   foreach file [liberty_files $corner $flavour] {
-    if {[catch {read_liberty $file} result]} {
+    if {[catch {read_liberty [clock_gate_liberty $file $scratch_dir/liberty]} result]} {
       verdict FAIL "read_liberty $file: [string trim $result]"
     }
   }
@@ -256,9 +257,10 @@ foreach side {max min} {
   dict set slacks $side $slack
 }
 
-# Sign-off times each mode at the slow and fast corners in a session of
-# its own, and its figures are in ns. A corner that it does not time is
-# named in the verdict, and its slacks are reported uncompared.
+# Sign-off times each mode and corner in a session of its own. Its
+# figures are in ns and carry the corner's Liberty tag. A corner that it
+# does not time is named in the verdict, and its slacks are reported
+# uncompared.
 package require json
 
 set signoff_report $::env(SIGNOFF_REPORT)
@@ -276,18 +278,19 @@ dict for {name check} [dict get $report checks] {
 }
 
 set tolerance 0.5
-set timed [lsearch -all -inline -regexp [dict keys $figures] "^(setup|hold)_slack_${mode}_\[a-z\]+_ns\$"]
+set tag   [dict get $corner_tags $corner]
+set timed [lsearch -all -inline -regexp [dict keys $figures] "^(setup|hold)_slack_${mode}_\[A-Z\]+_ns\$"]
 if {![llength $timed]} {
   verdict FAIL "$signoff_report: no slack figure of mode $mode"
 }
-set timed_here [lsearch -all -inline -regexp $timed "_${corner}_ns\$"]
+set timed_here [lsearch -all -inline -regexp $timed "_${tag}_ns\$"]
 
 set summary {}
 foreach {side check} {max setup min hold} {
   set slack [dict get $slacks $side]
-  set key ${check}_slack_${mode}_${corner}_ns
+  set key ${check}_slack_${mode}_${tag}_ns
   if {![llength $timed_here]} {
-    lappend summary "$check $slack ps, sign-off times no $corner corner"
+    lappend summary "$check $slack ps, sign-off times no $tag corner"
     continue
   }
   if {![dict exists $figures $key]} {

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------
 
 source flow/scripts/load.tcl
+source flow/scripts/clock_gate_liberty.tcl
 
 set mode       $::env(MODE)
 set corner     $::env(CORNER)
@@ -14,7 +15,12 @@ set spef       $build_dir/final/${design_name}_$corner.spef
 # The session is sign-off's: the final database, this corner's
 # parasitics, the tree built and the flow's SDC of the mode.
 read_physical
-read_timing $corner
+suppress_message STA 1212
+foreach flavour $cell_flavours {
+  foreach file [liberty_files $corner $flavour] {
+    read_liberty [clock_gate_liberty $file [file dirname $output]/liberty]
+  }
+}
 if {[info procs ::read_macro_views] ne ""} {
   read_macro_views $corner
 }
