@@ -241,6 +241,21 @@ $(TILE_BUILD)/reports/corr_tile_routed.png: $(TILE_BUILD)/reports/corr_tile_rout
 
 tile-image-routed: $(TILE_BUILD)/reports/corr_tile_routed.png
 
+# Density map of the routed tile
+
+.PHONY: tile-image-map
+
+OPENROAD_PYTHON = openroad -python -no_init
+
+$(TILE_BUILD)/reports/corr_tile_map.sha256: $(TILE_FINAL).odb flow/scripts/layout_map.py FORCE
+	$(stamp)
+
+$(TILE_BUILD)/reports/corr_tile_map.png: $(TILE_BUILD)/reports/corr_tile_map.sha256
+	$(call run_stage,$(TILE_BUILD),layout_map,DATABASE=$(TILE_FINAL).odb IMAGE=$@ \
+	  $(OPENROAD_PYTHON) flow/scripts/layout_map.py)
+
+tile-image-map: $(TILE_BUILD)/reports/corr_tile_map.png
+
 # Abstract and timing views for the top, from the final database
 
 $(TILE_BUILD)/views/corr_tile.sha256: $(TILE_FINAL).odb $(TILE_OPENROAD) \
@@ -293,6 +308,20 @@ tile-views-placed: $(TILE_PLACED_VIEWS)/corr_tile.lef \
 # ----------------------------------------------------------------
 
 include flow/corr_top/corr_top.mk
+
+# Density map of the routed top. It stands after the include, because
+# make expands TOP_BUILD and TOP_FINAL in a target as it reads the line.
+
+.PHONY: top-image-map
+
+$(TOP_BUILD)/reports/corr_top_map.sha256: $(TOP_FINAL).odb flow/scripts/layout_map.py FORCE
+	$(stamp)
+
+$(TOP_BUILD)/reports/corr_top_map.png: $(TOP_BUILD)/reports/corr_top_map.sha256
+	$(call run_stage,$(TOP_BUILD),layout_map,DATABASE=$(TOP_FINAL).odb IMAGE=$@ \
+	  $(OPENROAD_PYTHON) flow/scripts/layout_map.py)
+
+top-image-map: $(TOP_BUILD)/reports/corr_top_map.png
 
 # ----------------------------------------------------------------
 # Own checks and sign-off
