@@ -207,13 +207,46 @@ x = 80.172 um. The two clocks are asynchronous and need no phase relation.
 The clock pins were timed with a ``BUFx2_ASAP7_75t_L`` driving each, as
 the other inputs were.
 
-The chip's clock tree should treat the ``clk`` pin as one sink with the
-insertion delay of the following table. The figures are those of the flat
-clock report of top run 16 with the tile of tile run 9, on extracted
-parasitics. They count from the clock edge at the driving buffer to every
-flip-flop of the top and the tiles and to the SRAM clock pins. The earliest
-arrival is the latest less the spread. At SS it is that of the SRAM clock
-pins.
+4.1 Arrival for the chip
+------------------------
+
+The chip needs one arrival for each clock, at each corner. It is the point
+to which the chip's clock tree balances the block's clock pin, and it is
+also the reference of the port budgets of section 5. It is the clock
+arrival at the reference register that the hand-off SDC of that corner
+names with ``-reference_pin``, midway between the register's early and late
+arrival under the 5% derates. The sign-off helper picks the register
+nearest the mean arrival of all registers of the clock, so the figure is
+that mean to within a fraction of a picosecond. The writing session's
+report, ``build/LEVEL/reports/handoff_sdc_MODE_CORNER.txt``, gives it with
+the early and late arrivals.
+
+The figures of ``corr_tile`` are given in the following table, from the
+headers of its hand-off SDC files of mode ``func`` on the tile of run 20.
+They equal sign-off's mean clock arrival of the same run to 0.1 ps. The
+figures of ``corr_top`` come from the headers of its own hand-off SDC files,
+which run 20 had not yet written when these notes were revised.
+
+=========  ==========  ==========  ==========  ==========  ==========
+clock      SS          TT          FF          SS early    SS late
+=========  ==========  ==========  ==========  ==========  ==========
+``clk``    185.2 ps    135.7 ps    108.2 ps    168.7 ps    201.8 ps
+=========  ==========  ==========  ==========  ==========  ==========
+
+The tile's reference register at SS is
+``u_lag_array.g_port[7].g_partner[2].u_group.count[23]$_DFF_P_``. At TT and
+FF it is another flip-flop, which the header of each file names.
+
+4.2 Insertion delay and skew
+----------------------------
+
+The flat clock report (``make clock-report``) holds the clock trees to the
+specification's limits of 595 ps insertion delay and 100 ps skew. It gives
+the late arrival at every flip-flop of the top and the tiles and at the SRAM
+clock pins, counted from the clock edge at the driving buffer, as in the
+following table (top run 16 with tile run 9, and the same in run 18). The
+earliest arrival is the latest less the spread. At SS it is that of the SRAM
+clock pins.
 
 =========  ==========  ==========  ==========  ==========
 figure     SS          TT          FF          limit
@@ -223,41 +256,31 @@ earliest   434.4 ps    340.6 ps    279.1 ps    -
 spread     81.2 ps     65.7 ps     66.0 ps     100 ps
 =========  ==========  ==========  ==========  ==========
 
-The report passed at all three corners. The flat clock report of run 18
-gave the same figures, and the ``cfg_clk`` figures of the following table.
-``cfg_clk`` reaches only the 72 flip-flops of the register port, and its
-spread is small.
+``cfg_clk`` reaches only the 72 flip-flops of the register port, and the
+report gives its late arrivals as 120.2 to 123.8 ps at SS, 87.3 to 90.7 ps
+at TT and 68.8 to 72.4 ps at FF (run 18).
 
-=========  ==========  ==========  ==========
-figure     SS          TT          FF
-=========  ==========  ==========  ==========
-latest     123.8 ps    90.7 ps     72.4 ps
-earliest   120.2 ps    87.3 ps     68.8 ps
-=========  ==========  ==========  ==========
-
-The port budgets of section 5 count from the mean clock arrival at the
-registers on port paths, which sign-off's port skew check of run 18 gave as
-in the following table. They were not taken from the same starting point
-as the clock report's: for ``cfg_clk`` the sign-off mean lies 7 to 10 ps
-below the clock report's range, and the cause was not traced. Use these for
-the port budgets and the clock report's for the chip's clock tree.
-
-===========================================  ========  ========  ========
-figure                                       SS        TT        FF
-===========================================  ========  ========  ========
-``clk``, mean of 307 port registers          447.9 ps  345.6 ps  287.2 ps
-``clk``, largest distance from the mean      12.4 ps   16.6 ps   24.0 ps
-``cfg_clk``, mean of 67 port registers       113.5 ps  83.0 ps   65.9 ps
-===========================================  ========  ========  ========
+These late arrivals carry the late derate and the late slews on every cell
+and net of the tree, so they lie above the midway arrivals of section 4.1 by
+half the difference between late and early. This is why release 1.0's notes
+gave ``cfg_clk`` at SS as 120.2 to 123.8 ps from the clock report and as a
+mean of 113.5 ps from sign-off, 7 to 10 ps lower. On the tile of run 20 at
+SS the hand-off's writing session gave late arrivals of 192.6 to 210.5 ps
+and early ones of 161.9 to 176.8 ps over the 3,430 flip-flops of ``clk``,
+with a mean midway arrival of 185.2 ps, which is sign-off's mean. The same
+session on the top will give the ``cfg_clk`` figures. The clock report's
+figures serve the limits only. The chip's tree and the port budgets use the
+figures of section 4.1.
 
 5 Port timing
 =============
 
-The port budgets count from the mean clock arrival at the block's
-registers, not from the clock pin. Sign-off's clocks check held each
-register on a port path within 5% of its clock's period of that mean, at all
-three corners (top run 16). The budgets therefore hold as stated when the
-chip's registers on these paths are clocked with the block's mean arrival.
+The port budgets count from the clock arrival at the reference register of
+section 4.1, not from the clock pin. Each hand-off SDC names that register
+with ``-reference_pin``. Sign-off's clocks check held each register on a
+port path within 5% of its clock's period of the mean arrival, at all three
+corners (top run 16). The budgets therefore hold as stated when the chip's
+registers on these paths are clocked with the arrival of section 4.1.
 
 Each input was timed with a ``BUFx2_ASAP7_75t_L`` driving it and each output
 with a load of 4 fF. The chip's drivers must be at least as strong and its
@@ -307,8 +330,8 @@ assertion            asynchronous, active low         asynchronous, active low
 minimum low time     40 ns, four ``cfg_clk`` cycles   40 ns, four ``cfg_clk`` cycles
 in reset from        the 4th rising ``clk`` edge      the 3rd rising ``cfg_clk``
                      after the fall                   edge after the fall
-after release        CLEAR phase of at most 200       requests are accepted
-                     cycles, then IDLE
+after release        CLEAR phase of 128 cycles,       requests are accepted
+                     then IDLE from ``clk`` edge 132
 clears               the frame, status, drop          configuration registers, a
                      counters, a held start, an       held start, an armed capture
                      armed capture
@@ -391,34 +414,61 @@ netlist and passed (top run 16).
 9 Hand-off views
 ================
 
-``make handoff`` copies the built views of both levels into
-``build/handoff/`` and reads each one back. It collects only what the flow
-has built and starts no flow stage. The folder holds the files of the
-following table for each level (``LEVEL`` is ``corr_tile`` or
-``corr_top``), 12 a level and 24 in all.
+``make handoff`` writes the hand-off SDC files, copies them with the built
+views of both levels into ``build/handoff/`` and reads each one back. It
+collects only what the flow has built and starts no flow stage. The folder
+holds the files of the following table for each level (``LEVEL`` is
+``corr_tile`` or ``corr_top``), 15 a level and 30 in all.
 
-==================  ===============================================  ===================
-folder              files                                            stage
-==================  ===============================================  ===================
-``LEVEL/gds``       ``LEVEL.gds``                                    6_gds
-``LEVEL/lef``       ``LEVEL.lef``, abstract                          abstract
-``LEVEL/lib``       ``LEVEL_slow.lib``, ``_typical``, ``_fast``      timing_model_CORNER
-``LEVEL/netlist``   ``LEVEL.v``, final netlist                       6_final
-``LEVEL/spef``      ``LEVEL_slow.spef``, ``_typical``, ``_fast``     6_final
-``LEVEL/sdc``       ``LEVEL_func.sdc``, ``_shift``, ``_common``      constraints
-==================  ===============================================  ===================
+==================  =================================================  ===================
+folder              files                                              stage
+==================  =================================================  ===================
+``LEVEL/gds``       ``LEVEL.gds``                                      6_gds
+``LEVEL/lef``       ``LEVEL.lef``, abstract                            abstract
+``LEVEL/lib``       ``LEVEL_slow.lib``, ``_typical``, ``_fast``        timing_model_CORNER
+``LEVEL/netlist``   ``LEVEL.v``, final netlist                         6_final
+``LEVEL/spef``      ``LEVEL_slow.spef``, ``_typical``, ``_fast``       6_final
+``LEVEL/sdc``       ``LEVEL_MODE_CORNER.sdc``, 2 modes at 3 corners    write_sdc
+==================  =================================================  ===================
+
+Each SDC serves one mode at one corner, as its name says, and is read with
+that corner's Liberty and SPEF. The chip times mode ``func`` with the
+``func`` files and the scan shift with the ``shift`` files. Each file was
+written by OpenROAD's ``write_sdc`` from the final database with its
+corner's SPEF and the clock tree built, after the flow's SDC of the mode had
+been read as sign-off reads it. It therefore holds every constraint as
+resolved values: propagated clocks, the uncertainty, derates, drivers and
+loads, the crossing bounds and the port budgets, each budget with the
+clock pin of its reference register (``-reference_pin``). It reads no other
+file. The reference register is chosen at each corner, which is why the
+files are per corner. Its header gives the level, mode, corner, release,
+commit and the command that wrote it, the reference register of each clock
+with its arrival, and the summary of ``check_setup`` in the writing session.
+
+In mode ``shift`` the SDC holds ``scan_en`` at 1. The kit's clock gates
+(``ICGx*``) carry the condition ``(ENA) + (!ENA * SE)`` on their clock arcs,
+and with ``SE`` held by case analysis OpenSTA then passes no clock through
+them, so the registers behind the gates (576 in each tile) would have no
+clock. The writing and reading sessions of the hand-off, like sign-off's,
+therefore read a copy of the kit's sequential Liberty without that
+condition, written at run time by ``flow/scripts/clock_gate_liberty.tcl``.
+A chip that times mode ``shift`` with the kit's Liberty must do the same.
 
 ``MANIFEST`` has one CSV row a file with its path, stage, sha256, release
-number and commit. The commit carries ``-dirty`` when the checkout had
-changes. The last column reads ``typical-only`` for each Liberty view of a
-level that places the SRAM. The read checks open each GDS in KLayout, each
-LEF in OpenROAD and each Liberty view in OpenSTA, and run one timing session
-a corner in mode ``func`` from the collected netlist, SPEF and SDC. The target
-ends with ``HANDOFF PASS`` and the file count, or with ``HANDOFF FAIL`` and
-the reads that failed. On the build of run 18, with the read check as it
-stands now, it gave ``HANDOFF PASS 24 files``. The timing sessions' worst
-slacks equalled sign-off's: setup +58.3 ps at SS and hold +10.2 ps at FF
-for ``corr_tile``, and +43.6 ps and +2.7 ps for ``corr_top``.
+number, commit, SRAM flag and use. The commit is the one the files were
+built at, with ``-dirty`` when the checkout had changes. The SRAM column
+reads ``typical-only`` for each Liberty view of a level that places the
+SRAM. The use column says what the chip reads the file for, for an SDC its
+mode and corner with the SPEF and Liberty to read it with.
+
+The read checks open each GDS in KLayout, each LEF in OpenROAD and each
+Liberty view in OpenSTA. For each mode and corner, a timing session in
+OpenSTA then reads the collected netlist, SPEF, Liberty and the hand-off SDC
+alone. It fails on a ``source`` line or a path in the SDC, and on a
+``check_setup`` summary other than the header's. Its worst setup and hold
+slacks over all path groups must equal sign-off's of the same mode and
+corner within 0.5 ps. The target ends with ``HANDOFF PASS`` and the file
+count, or with ``HANDOFF FAIL`` and the reads that failed.
 
 Each Liberty view is written in mode ``func`` from the final database with
 its corner's SPEF and without port drivers. The corners are given in the
@@ -455,10 +505,10 @@ all, so the top's 1.40% rests on a higher SRAM power than specified. The
 211 mW of section 3.4 uses the same 8.33 mW an SRAM. The drop at 2.5 mW an
 SRAM has not been measured.
 
-The common SDC of each level sources the sign-off command's clock-arrival
-script from ``/opt/signoff/sdc.tcl``. The top's ``func`` and ``shift`` SDC
-source ``constraints/corr_top_common.sdc`` by its path from the checkout
-root. A tool that reads the hand-off SDC needs both in place.
+The flow's SDC of each level, in ``constraints/``, sources the sign-off
+command's clock-arrival script from ``/opt/signoff/sdc.tcl`` and serves the
+flow and sign-off only. The chip reads the hand-off SDC of section 9, which
+needs neither that script nor the checkout.
 
 Bits 5:0 of each tag time and bits 31:24 of ``reg_wdata`` are not read
 (interface specification, sections 3.2 and 5.2), so the chip may tie them.

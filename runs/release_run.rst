@@ -90,3 +90,12 @@ level      SS max, min     TT max, min     FF max, min
 corr_tile  +58.3, +29.3    +255.6, +16.9   +360.8, +10.2
 corr_top   +43.6, +8.2     +159.3, +11.3   +221.4, +2.7
 =========  ==============  ==============  ==============
+
+5 Layout hashes
+===============
+
+Run 19 recorded no sha256 of its final DEF or GDS, and its build folder did
+not outlive its machine. Its final DEF was compared with run 18's alone.
+The later rebuilds of the same layout, runs 20 and 21 and a rebuild on
+another machine, are compared by hash in the record of release 1.0.1,
+section 3.

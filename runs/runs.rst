@@ -41,6 +41,12 @@ no.   run                                   stage       WNS      TNS      hold  
       commit 1d7f31f, both levels
 19    release run, make signoff RELEASE=1,  sign-off    +43.6    0        +2.7    0         0    4,612 um2    release_run.rst
       commit c5aef52, both levels
+20    release run of 1.0.1, make signoff    tile        +58.3    0        +10.2   0         0    4,000 um2    release_run_1_0_1.rst
+      RELEASE=1, commit 2080893 (top not    sign-off
+      finished within the session)
+21    make signoff RELEASE=1 of 4789116     tile GDS    +58.3    0        +10.2   0         0    4,000 um2    release_run_1_0_1.rst
+      beside run 20, stopped in the top's
+      detailed routing
 ====  ====================================  ==========  =======  =======  ======  ========  ===  ===========  ==============================
 
 RTL freeze
@@ -67,15 +73,15 @@ placed tile's views. The timed run is given in the following table.
 ==============  ==========================================================
 item            value
 ==============  ==========================================================
-commit          ``c5aef52``
+commit          ``2080893``
 command         ``.ci/run`` on a fresh clone, empty build folder, empty HOME,
                 at nice 10
 result          ``ci: 6 of 6 targets passed``, exit 0
-wall time       854 s, beside the release run's tile flow on the same 15
-                cores (8 threads each); 920 s on ``48180e7`` beside a clean
-                build's tile detailed routing
+wall time       1,466 s, beside the tile detailed routing of runs 20 and 21
+                on the same 15 cores (8 threads each); 854 s on ``c5aef52``
+                beside one build's tile flow
 before          60 to 95 minutes, with the tile routed to its views
 ==============  ==========================================================
 
-The bench, coverage and mutants at both levels took about 9 minutes of it
-(top mutants 313 s, tile mutants 96 s).
+The bench, coverage and mutants at both levels took about 12 minutes of it
+(top mutants 379 s, tile mutants 128 s).

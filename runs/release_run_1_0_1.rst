@@ -1,0 +1,126 @@
+============================
+Release run of release 1.0.1
+============================
+
+1 Run
+=====
+
+Run 20 is the release run of release 1.0.1, one ``make signoff`` with the
+release bars from a clean clone of main at commit ``2080893``, with
+``build/`` a link to a new empty folder. Its state when this record was last
+written is given in the following table.
+
+==================  ===========================================================
+item                value
+==================  ===========================================================
+commit              ``2080893``
+command             ``make signoff THREADS=8 RELEASE=1``
+started             03:10 UTC, 25 December 2026
+tile flow           8,368 s, detailed routing 7,547 s
+tile verdict        ``SIGNOFF PASS corr_tile: 27 passed; not applicable: lock,
+                    frozen, macros, antenna, rebuilt, levels, faults``
+top                 in detailed routing at 06:51 UTC (8,260 violations after
+                    the first iteration)
+hand-off            not reached
+==================  ===========================================================
+
+The run is slower than run 19 in every stage on this machine. The phases of
+run 19 took 221 minutes in all, and run 20's tile flow alone took 139
+minutes. At this pace the top flow, the own checks and the top's sign-off
+take about five more hours, so the run cannot end within the session that
+started it, and it stops with the session. Release 1.0.1 is therefore not
+released.
+
+2 Hand-off at the tile
+======================
+
+The hand-off code of ``2080893`` would have failed every timing session of
+its read check. It looked for sign-off's slack figures under the corner's
+name (``setup_slack_func_slow_ns``), where sign-off names them by Liberty
+tag (``setup_slack_func_SS_ns``). Its session stamp also hashed a file named
+after level, mode and corner together. Both came to light on run 21's tile
+and were fixed in commit ``090c330``.
+
+The same tile run showed a second difference in mode ``shift``. The session
+read the kit's sequential Liberty, whose clock gates carry the condition
+``(ENA) + (!ENA * SE)`` on their clock arcs, and with ``scan_en`` held at 1
+OpenSTA passed no clock through them::
+
+    # check_setup There are 576 unconstrained endpoints.
+    READ FAIL session corr_tile shift fast: hold 12.77 ps, sign-off 10.23 ps, +2.54 ps apart, more than 0.5
+    READ FAIL session corr_tile shift slow: setup 4804.24 ps, sign-off 4803.61 ps, +0.63 ps apart, more than 0.5
+
+Sign-off's sessions read a copy of that Liberty without the condition, so
+they clock the 576 gated registers and pick another reference register for
+the port budgets. With ``090c330`` the hand-off sessions read such a copy
+too. On run 20's tile with run 20's tile sign-off report, the hand-off
+targets with ``LEVELS=corr_tile``, at commit ``fa3237d`` (whose hand-off code
+is that of ``090c330``; the work tree held document changes only), then
+wrote the six tile SDC files, collected 15 files and passed every read. The timing sessions gave the
+following worst slacks, in ps, each equal to sign-off's to 0.01 ps::
+
+    READ PASS session corr_tile func slow: setup 58.30 ps, sign-off 58.30 ps, hold 29.34 ps, sign-off 29.34 ps
+    READ PASS session corr_tile func typical: setup 255.60 ps, sign-off 255.60 ps, hold 16.88 ps, sign-off 16.88 ps
+    READ PASS session corr_tile func fast: setup 360.82 ps, sign-off 360.82 ps, hold 10.23 ps, sign-off 10.23 ps
+    READ PASS session corr_tile shift slow: setup 4803.61 ps, sign-off 4803.61 ps, hold 29.34 ps, sign-off 29.34 ps
+    READ PASS session corr_tile shift typical: setup 4855.16 ps, sign-off 4855.16 ps, hold 16.88 ps, sign-off 16.88 ps
+    READ PASS session corr_tile shift fast: setup 4883.66 ps, sign-off 4883.66 ps, hold 10.23 ps, sign-off 10.23 ps
+
+The header of ``corr_tile_func_slow.sdc`` reads::
+
+    # check_setup clean
+
+    # Port budgets on clk count from u_lag_array.g_port[7].g_partner[2].u_group.count[23]$_DFF_P_/CLK, clock arrival 185.2 ps
+    # (early 168.7 ps, late 201.8 ps).
+
+which is the reference register of sign-off's own session at SS. The read
+check failed on release 1.0's SDC at its first ``source`` line::
+
+    READ FAIL session .../corr_tile/sdc/corr_tile_func_slow.sdc line 12: command source reads outside the file: source [file join [file dirname [info script]] corr_tile_common.sdc]
+    READ FAIL session .../corr_top/sdc/corr_top_func_slow.sdc line 23: command source reads outside the file: source [file join [file dirname [info script]] corr_top_common.sdc]
+    READ FAIL session .../corr_top/sdc/corr_top_func_slow.sdc line 64: command source reads outside the file: source /opt/signoff/sdc.tcl
+
+where the last line is release 1.0's ``corr_top_common.sdc`` read alone. It
+also failed on a ``read_verilog ../corr_tile.v`` line and on a port named
+``~/x``. The top's hand-off was not exercised, because no routed top was
+at hand.
+
+3 Layout hashes
+===============
+
+Run 21, a clean ``make signoff THREADS=8 RELEASE=1`` of release 1.0's
+commit ``4789116``, ran on the same machine from 02:30 UTC, at nice 10
+beside run 20. It was stopped at 06:07 in the top's detailed routing, whose
+24 GB beside run 20's would have exhausted the machine's 47 GB, so it gave
+tile results only. The sha256 of the tile's final DEF and GDS is given in
+the following table, beside the rebuild of ``4789116`` on another machine
+of the same kind. Run 19 recorded no hash, and its build did not outlive
+its machine, so it cannot be compared.
+
+=============  ====  ====================================================================
+build          file  sha256
+=============  ====  ====================================================================
+run 20         DEF   ``ae0848202a9edea44cc9043418c5dfa519e8946d4ad8399ec19d61dba0e9a848``
+run 20         GDS   ``c40f01eff2205274dda5985dec3d4b95c4a7a74b2368557289693b2ab56232fd``
+run 21         DEF   ``ae0848202a9edea44cc9043418c5dfa519e8946d4ad8399ec19d61dba0e9a848``
+run 21         GDS   ``720d709868e4adb47067db92fc0e65a5efb21b73c53cf9d84f99201c356328fa``
+other machine  DEF   ``ae0848202a9edea44cc9043418c5dfa519e8946d4ad8399ec19d61dba0e9a848``
+=============  ====  ====================================================================
+
+Runs 20 and 21 gave the same sha256 for every tile stage output from
+synthesis to the final database, the final netlists and the final DEF, as
+``make signoff-hashes`` lists them. The tile DEF also equals the other
+machine's, so a rebuild on another machine of the same kind is exact in its
+layout. The GDS and SPEF differ in sha256 only because each records the time
+it was written: the SPEF in its ``*DATE`` line, the GDS in the time stamps
+of its library and structure headers (576 bytes in the tile).
+``scripts/gds_compare.py``, which compares two GDS files with KLayout's
+``LayoutDiff``, found the two tile GDS files the same (``GDS SAME``, 95
+cells). It reported ``GDS DIFFERENT`` for a copy of the tile GDS with one
+box added on layer 19/0.
+
+Tile detailed routing took the same seven iterations on both machines, with
+8,654, 1,348, 991, 70, 33, 33 and 0 violations, in 7,547 s (run 20), 7,710 s
+(run 21) and 9,345 s (other machine), against 3,155 s in run 19. The last
+iterations work off 33 violations on one thread or two, so the time follows
+the speed of one core. Run 19 did not record its iterations.

@@ -32,19 +32,37 @@ Run numbers refer to `runs/runs.rst`; sign-off figures are those recorded in
 
 ## Status
 
-The design is **signed off** and released as **1.0** (tag `v1.0`). The
-release run, one `make signoff THREADS=8 RELEASE=1` from a clean checkout of
-commit `c5aef52` with an empty build folder (the tagged commit differs from it only in documents that the build does not read), gave
-`SIGNOFF PASS corr_tile: 27 passed` and `SIGNOFF PASS corr_top: 30 passed`
-under the release bars, every own check passed, and `make handoff` gave
-`HANDOFF PASS 24 files` (run 19, `runs/release_run.rst`, 221 minutes).
-It rebuilt the layouts of the clean run 18 (`1d7f31f`) and of the
-stage-by-stage runs 9 and 16 with the same figures. The release notes are
-in `doc/release_notes.rst`.
+The design is **signed off** and released as **1.0**, which is commit
+`4789116` on main (tag `v1.0`). Its release run, run 19, was one
+`make signoff THREADS=8 RELEASE=1` from a clean checkout of commit `c5aef52`
+with an empty build folder (the commits after it change only documents that
+the build does not read). It gave `SIGNOFF PASS corr_tile: 27 passed` and
+`SIGNOFF PASS corr_top: 30 passed` under the release bars, every own check
+passed, and `make handoff` gave `HANDOFF PASS 24 files`
+(`runs/release_run.rst`, 221 minutes). The releases are listed by commit at
+the head of `doc/release_notes.rst`.
+
+Release 1.0.1 is prepared but **not released**. It writes the hand-off SDC
+of each level for each mode and corner, which read on their own, and
+corrects the documents; the layout stays that of 1.0. Its release run,
+run 20 from a clean checkout of `2080893`, signed off the tile
+(`SIGNOFF PASS corr_tile: 27 passed`) but could not finish the top within
+its session on this machine, which is slower than run 19's in every stage
+(`runs/release_run_1_0_1.rst`). On run 20's tile, the hand-off's six timing
+sessions on the hand-off SDC alone equalled sign-off's worst setup and hold
+in both modes at every corner. The top's hand-off has not yet run.
+
+A rebuild on another machine of the same kind is exact in its layout. Run
+20, run 21 (a clean rebuild of `4789116` here) and a rebuild of `4789116` on
+another machine all gave the tile DEF sha256 `ae0848202a9e...a848`, and
+every tile stage output of runs 20 and 21 has the same sha256. The GDS and
+SPEF files differ in sha256 only by the times written into them, and
+`scripts/gds_compare.py` finds the two GDS files the same. Run 19 recorded
+no hash, and the top has not been rebuilt on this machine.
 
 The RTL is frozen at commit `e5015a5`. The outline of each level is held
 as a locked `die_area_um2` goal. Nothing is listed in `signoff/pending`.
-CI took 854 s on `c5aef52` (`runs/runs.rst`).
+CI took 1,466 s on `2080893`, at nice 10 beside two full builds (`runs/runs.rst`).
 
 ## Notes
 
@@ -89,8 +107,9 @@ The full build and sign-off is:
 It builds the tile to GDS and views, runs the tile's sign-off beside the
 top's flow, then the own checks (four-state reset simulation on RTL and
 netlists, scan shift simulation of both levels, flat timing, flat clock
-report, cell report), then the top's sign-off alone, and collects the
-hand-off views into `build/handoff/` with `make handoff`. Reports are under
+report, cell report), then the top's sign-off alone, collects the
+hand-off views into `build/handoff/` with `make handoff`, and lists the
+layout hashes with `make signoff-hashes`. Reports are under
 `build/signoff/`, and the wall time of each phase in
 `build/signoff/phases.txt`.
 
@@ -112,7 +131,9 @@ Other targets are given in the following table.
 | `make clock-report` | flat clock insertion delay and skew per corner |
 | `make cell-report` | utilization and SLVT share of each level |
 | `make top-hold-report` | the ten worst hold endpoints at FF and the hold buffers by load |
-| `make handoff` | hand-off views with a manifest, read once in OpenSTA, OpenROAD and KLayout |
+| `make handoff` | hand-off views and an SDC per level, mode and corner, with a manifest, each read back in OpenSTA, OpenROAD or KLayout; the timing sessions must equal sign-off's slacks |
+| `make signoff-hashes` | sha256 of every stage's output and of both final DEF and GDS, in `build/signoff/stage_hashes.txt` |
+| `make tile-image-map`, `make top-image-map` | map of the routed level: cell density, wire density, macros, channels and pins |
 
 A stage reruns when the content of one of its inputs changes. `build/` may be
 a link to a cache folder outside the checkout. The detail is in `doc/`
