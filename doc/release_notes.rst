@@ -70,7 +70,10 @@ The changes against release 1.0 are the following.
   ``build/signoff/stage_hashes.txt``.
 * ``make tile-image-map`` and ``make top-image-map`` draw a map of a routed
   level, in which the macros, the channels, the logic, the pins and the
-  wire density can be told apart.
+  wire density can be told apart. The README shows the map of run 20's top
+  after detailed routing (``runs/corr_top_map.png``), and
+  ``runs/corr_tile_map.png`` is that of the routed tile of run 21, whose
+  database has the sha256 of run 20's.
 * ``scripts/gds_compare.py`` compares two GDS files by their geometry, since
   the write times in a GDS make its sha256 differ between two builds.
 

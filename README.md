@@ -7,7 +7,15 @@ over 32 lags, and streams the 64-pair by 32-lag cube of 32-bit counters out
 after each frame. It is one ASAP7 hard macro at 1.06 GHz: eight hardened
 tiles (`corr_tile`) under a top level (`corr_top`) with sixteen 64 x 64 SRAMs.
 
-<img src="runs/corr_top_routed.png" alt="corr_top after routing" width="420">
+<img src="runs/corr_top_map.png" alt="corr_top after detailed routing: cell area and track usage per 2 um bin" width="600">
+
+The map shows the top of run 20 after detailed routing, before the routed
+repair: cell area and signal track usage per 2 um bin, the eight tiles and
+sixteen SRAMs as outlines, the channels with their widths, the top modules
+where their flip-flops cluster and the pins on the west and south edges.
+`flow/scripts/layout_map.py` drew it from `build/corr_top/5_2_droute.odb`
+(`make top-image-map` draws the final database). The routed layer pictures
+are `runs/corr_top_routed.png` and `runs/corr_tile_routed.png`.
 
 The targets are compared with the measured results in the following table.
 Run numbers refer to `runs/runs.rst`; sign-off figures are those recorded in
