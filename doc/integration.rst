@@ -225,7 +225,13 @@ The figures of ``corr_tile`` are given in the following table, from the
 headers of its hand-off SDC files of mode ``func`` on the tile of run 20.
 They equal sign-off's mean clock arrival of the same run to 0.1 ps. The
 figures of ``corr_top`` come from the headers of its own hand-off SDC files,
-which run 20 had not yet written when these notes were revised.
+which run 20 had not yet written when these notes were revised. Until then
+the nearest figures for the top are sign-off's mean arrivals at the port
+registers of run 18, whose layout is the same: ``clk`` 447.9 ps at SS,
+345.6 ps at TT and 287.2 ps at FF over 307 registers, and ``cfg_clk``
+113.5, 83.0 and 65.9 ps over 67 registers. The reference register lies
+nearest the mean of all registers of its clock, which need not equal the
+mean of the port registers.
 
 =========  ==========  ==========  ==========  ==========  ==========
 clock      SS          TT          FF          SS early    SS late
@@ -262,9 +268,9 @@ at TT and 68.8 to 72.4 ps at FF (run 18).
 
 These late arrivals carry the late derate and the late slews on every cell
 and net of the tree, so they lie above the midway arrivals of section 4.1 by
-half the difference between late and early. This is why release 1.0's notes
-gave ``cfg_clk`` at SS as 120.2 to 123.8 ps from the clock report and as a
-mean of 113.5 ps from sign-off, 7 to 10 ps lower. On the tile of run 20 at
+half the difference between late and early. For ``cfg_clk`` at SS the clock
+report gives 120.2 to 123.8 ps, and sign-off's mean of run 18 is 113.5 ps,
+7 to 10 ps lower, for this reason. On the tile of run 20 at
 SS the hand-off's writing session gave late arrivals of 192.6 to 210.5 ps
 and early ones of 161.9 to 176.8 ps over the 3,430 flip-flops of ``clk``,
 with a mean midway arrival of 185.2 ps, which is sign-off's mean. The same

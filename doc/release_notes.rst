@@ -8,8 +8,9 @@ Algieba-CORR release notes
 Each release of Algieba-CORR is the ASAP7 hard macro ``corr_top``, 522.18 x
 261.09 um, with eight hardened ``corr_tile`` instances and sixteen
 ``fakeregfile_64x64`` SRAMs, closed at 943 ps on ``clk`` and 10 ns on
-``cfg_clk``. A release is named by its commit on main. The tags ``v1.0`` and
-``v1.0.1`` mark the same commits, but a tag does not travel with the branch.
+``cfg_clk``. A release is named by its commit on main. The tag ``v1.0``
+marks release 1.0's commit as well, but a tag does not travel with the
+branch.
 
 Each release run is one ``make signoff THREADS=8 RELEASE=1`` from a clean
 checkout with an empty build folder, which applies the release bars of
@@ -27,8 +28,9 @@ release  commit          release run at  run     date
 =======  ==============  ==============  ======  ================
 
 Release 1.0.1 is prepared but not released. Its release run, run 20, had
-signed off the tile but not yet finished the top when these notes were
-last written (section 2.2).
+signed off the tile and routed the top when these notes were last written
+(section 2.2). The hand-off code changed after ``2080893``, so release
+1.0.1 needs a release run at a later commit.
 
 2 Release 1.0.1
 ===============
@@ -91,8 +93,9 @@ item                value
 tile flow           8,368 s, detailed routing 7,547 s in seven iterations
 tile verdict        ``SIGNOFF PASS corr_tile: 27 passed; not applicable: lock,
                     frozen, macros, antenna, rebuilt, levels, faults``
-top                 in detailed routing at 06:51 UTC (8,260 violations after
-                    the first iteration)
+top                 detailed routing 4,960 s in seven iterations (8,260 to 0
+                    violations), then the routed repair from 07:25 UTC, whose
+                    rerouting began at 8,059 violations
 hand-off            not reached
 record              ``runs/release_run_1_0_1.rst``
 ==================  ==============================================================
@@ -199,8 +202,9 @@ cells, top and all                 29,702, 265,846     29,702, 265,846     29,70
   and the final extraction then took the margin of this one endpoint down
   to +2.7 ps. Every other endpoint has at least +9.2 ps.
 * The locked cell limits are twice the specification's estimates.
-* Surviving mutants: one at the top and one in the tile's history write
-  pointer (``runs/function.rst``).
+* Surviving mutants: one at the top and three in the tile with the main
+  bench alone, of which the tile's own bench catches two. The third is the
+  reset value of the tile's history write pointer, which cannot be seen.
 
 5 Open items
 ============

@@ -67,8 +67,8 @@ acknowledge as the third ``cfg_clk`` edge after the edge that took the
 request. The top bench, which is also the main bench of ``corr_tile``,
 checks both. Every completed access must raise ``reg_ack`` at exactly that
 edge, a start held through the reset must act at edge 132 (run
-``release``), and a STATUS read must read CLEAR before edge 132 and not
-after edge 131. The tile bench alone sees neither figure, because CLEAR
+``release``). A STATUS read acknowledged before edge 132 must read CLEAR,
+and one taken after edge 131 must not. The tile bench alone sees neither figure, because CLEAR
 belongs to the top's sequencer and the register port to the top.
 
 Each figure was seen to fail by one in each direction, on scratch copies of

@@ -19,17 +19,20 @@ started             03:10 UTC, 25 December 2026
 tile flow           8,368 s, detailed routing 7,547 s
 tile verdict        ``SIGNOFF PASS corr_tile: 27 passed; not applicable: lock,
                     frozen, macros, antenna, rebuilt, levels, faults``
-top                 in detailed routing at 06:51 UTC (8,260 violations after
-                    the first iteration)
+top                 detailed routing 4,960 s in seven iterations (8,260 to 0
+                    violations), then the routed repair from 07:25 UTC, whose
+                    rerouting began at 8,059 violations
 hand-off            not reached
 ==================  ===========================================================
 
-The run is slower than run 19 in every stage on this machine. The phases of
-run 19 took 221 minutes in all, and run 20's tile flow alone took 139
-minutes. At this pace the top flow, the own checks and the top's sign-off
-take about five more hours, so the run cannot end within the session that
-started it, and it stops with the session. Release 1.0.1 is therefore not
-released.
+The run is slower than run 19 in every stage whose time run 19 recorded.
+The phases of run 19 took 221 minutes in all. Run 20's tile flow alone took
+139 minutes, and the top's detailed routing 4,960 s against 2,094 s. At
+this pace the routed repair, the own checks and the top's sign-off end
+after the session that started the run, and the run stops with the
+session. Release 1.0.1 is therefore not released. Since the hand-off code
+changed after ``2080893`` as well (section 2), its release run must be made
+again at a later commit.
 
 2 Hand-off at the tile
 ======================
@@ -38,8 +41,8 @@ The hand-off code of ``2080893`` would have failed every timing session of
 its read check. It looked for sign-off's slack figures under the corner's
 name (``setup_slack_func_slow_ns``), where sign-off names them by Liberty
 tag (``setup_slack_func_SS_ns``). Its session stamp also hashed a file named
-after level, mode and corner together. Both came to light on run 21's tile
-and were fixed in commit ``090c330``.
+after level, mode and corner together. Both failed on run 21's tile, and
+commit ``090c330`` fixed them.
 
 The same tile run showed a second difference in mode ``shift``. The session
 read the kit's sequential Liberty, whose clock gates carry the condition
@@ -108,9 +111,10 @@ other machine  DEF   ``ae0848202a9edea44cc9043418c5dfa519e8946d4ad8399ec19d61dba
 =============  ====  ====================================================================
 
 Runs 20 and 21 gave the same sha256 for every tile stage output from
-synthesis to the final database, the final netlists and the final DEF, as
-``make signoff-hashes`` lists them. The tile DEF also equals the other
-machine's, so a rebuild on another machine of the same kind is exact in its
+synthesis to the final database, the final netlists and the final DEF. The
+hashes were taken with the commands of ``make signoff-hashes``, which
+neither run reached. The tile DEF also equals the hash reported with the
+rebuild on the other machine, so a rebuild on another machine of the same kind is exact in its
 layout. The GDS and SPEF differ in sha256 only because each records the time
 it was written: the SPEF in its ``*DATE`` line, the GDS in the time stamps
 of its library and structure headers (576 bytes in the tile).

@@ -44,8 +44,8 @@ no.   run                                   stage       WNS      TNS      hold  
 20    release run of 1.0.1, make signoff    tile        +58.3    0        +10.2   0         0    4,000 um2    release_run_1_0_1.rst
       RELEASE=1, commit 2080893 (top not    sign-off
       finished within the session)
-21    make signoff RELEASE=1 of 4789116     tile GDS    +58.3    0        +10.2   0         0    4,000 um2    release_run_1_0_1.rst
-      beside run 20, stopped in the top's
+21    make signoff RELEASE=1 of 4789116     tile        +58.3    0        +10.2   0         0    4,000 um2    release_run_1_0_1.rst
+      beside run 20, stopped in the top's   sign-off
       detailed routing
 ====  ====================================  ==========  =======  =======  ======  ========  ===  ===========  ==============================
 

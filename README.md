@@ -41,7 +41,7 @@ Run numbers refer to `runs/runs.rst`; sign-off figures are those recorded in
 ## Status
 
 The design is **signed off** and released as **1.0**, which is commit
-`4789116` on main (tag `v1.0`). Its release run, run 19, was one
+`4789116` on main, which the tag `v1.0` marks. Its release run, run 19, was one
 `make signoff THREADS=8 RELEASE=1` from a clean checkout of commit `c5aef52`
 with an empty build folder (the commits after it change only documents that
 the build does not read). It gave `SIGNOFF PASS corr_tile: 27 passed` and
@@ -51,18 +51,21 @@ passed, and `make handoff` gave `HANDOFF PASS 24 files`
 the head of `doc/release_notes.rst`.
 
 Release 1.0.1 is prepared but **not released**. It writes the hand-off SDC
-of each level for each mode and corner, which read on their own, and
-corrects the documents; the layout stays that of 1.0. Its release run,
-run 20 from a clean checkout of `2080893`, signed off the tile
-(`SIGNOFF PASS corr_tile: 27 passed`) but could not finish the top within
-its session on this machine, which is slower than run 19's in every stage
-(`runs/release_run_1_0_1.rst`). On run 20's tile, the hand-off's six timing
+of each level for each mode and corner, which a timer reads without any
+other file, and it corrects the documents. The layout stays that of 1.0.
+Its release run, run 20 from a clean checkout of `2080893`, signed off the
+tile (`SIGNOFF PASS corr_tile: 27 passed`) and had routed the top, but its
+remaining phases take longer than the session that started them on this
+machine, whose tile detailed routing took 7,547 s against 3,155 s in run 19
+(`runs/release_run_1_0_1.rst`). The hand-off code also changed after
+`2080893`, so the next release run must be made at a later commit. On run 20's tile, the hand-off's six timing
 sessions on the hand-off SDC alone equalled sign-off's worst setup and hold
 in both modes at every corner. The top's hand-off has not yet run.
 
 A rebuild on another machine of the same kind is exact in its layout. Run
 20, run 21 (a clean rebuild of `4789116` here) and a rebuild of `4789116` on
-another machine all gave the tile DEF sha256 `ae0848202a9e...a848`, and
+another machine, as reported with that rebuild, all gave the tile DEF
+sha256 `ae0848202a9e...a848`, and
 every tile stage output of runs 20 and 21 has the same sha256. The GDS and
 SPEF files differ in sha256 only by the times written into them, and
 `scripts/gds_compare.py` finds the two GDS files the same. Run 19 recorded
@@ -85,8 +88,11 @@ CI took 1,466 s on `2080893`, at nice 10 beside two full builds (`runs/runs.rst`
   8.33 mW.
 - The SRAM has a typical-only Liberty view, derated by 10% at SS and FF, so
   every top timing figure that includes an SRAM arc is an estimate.
-- Surviving mutants are listed in `runs/function.rst`: one at the top and
-  one in the tile's history write pointer, whose reset value cannot be seen.
+- Surviving mutants are listed in the function record (`runs/function.rst`).
+  The release sign-off, which counts the design's main bench alone, leaves
+  one at the top and three in the tile (survivors 4, 92 and 107 of run 20).
+  The tile's own bench catches the first two. The third changes the reset
+  value of the history's write pointer, which cannot be seen.
 - The top's hold margin is thin: +2.7 ps at FF.
 
 ## Tools
@@ -106,7 +112,7 @@ It runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`
 and `signoff run --early`, the four-state reset simulation, the tile flow
 through placement with its floorplan and scan check, the scan shift
 simulation of the placed tile, and the top's synthesis against the placed
-tile's views. It prints how many of its five targets passed.
+tile's views. It prints how many of its six targets passed.
 
 The full build and sign-off is:
 
