@@ -221,23 +221,24 @@ that mean to within a fraction of a picosecond. The writing session's
 report, ``build/LEVEL/reports/handoff_sdc_MODE_CORNER.txt``, gives it with
 the early and late arrivals.
 
-The figures of ``corr_tile`` are given in the following table, from the
-headers of its hand-off SDC files of mode ``func`` on the tile of run 20.
-They equal sign-off's mean clock arrival of the same run to 0.1 ps. The
-figures of ``corr_top`` come from the headers of its own hand-off SDC files,
-which run 20 had not yet written when these notes were revised. Until then
-the nearest figures for the top are sign-off's mean arrivals at the port
-registers of run 18, whose layout is the same: ``clk`` 447.9 ps at SS,
-345.6 ps at TT and 287.2 ps at FF over 307 registers, and ``cfg_clk``
-113.5, 83.0 and 65.9 ps over 67 registers. The reference register lies
-nearest the mean of all registers of its clock, which need not equal the
-mean of the port registers.
+The figures of ``corr_top`` are given in the following table, from the
+hand-off SDC files of mode ``func`` written on run 20's final top database
+(``make handoff``'s writing stage alone, at commit ``fcfad6c``). They equal
+sign-off's mean arrivals of run 18, whose layout is the same, to 0.1 ps.
 
-=========  ==========  ==========  ==========  ==========  ==========
-clock      SS          TT          FF          SS early    SS late
-=========  ==========  ==========  ==========  ==========  ==========
-``clk``    185.2 ps    135.7 ps    108.2 ps    168.7 ps    201.8 ps
-=========  ==========  ==========  ==========  ==========  ==========
+===========  ==========  ==========  ==========  ==========  ==========
+clock        SS          TT          FF          SS early    SS late
+===========  ==========  ==========  ==========  ==========  ==========
+``clk``      447.9 ps    345.7 ps    287.2 ps    413.5 ps    482.3 ps
+``cfg_clk``  113.5 ps    83.0 ps     65.9 ps     104.8 ps    122.3 ps
+===========  ==========  ==========  ==========  ==========  ==========
+
+The reference registers at SS are ``g_tile[4].u_bank.address_1[1]`` for
+``clk`` and ``u_reg_port.reg_rdata[29]`` for ``cfg_clk``. At TT and FF they
+are other flip-flops, which the header of each file names. The tile's
+figures, from its hand-off SDC on the tile of run 20, are 185.2 ps at SS,
+135.7 ps at TT and 108.2 ps at FF for ``clk``, equal to sign-off's mean of
+the same run to 0.1 ps.
 
 The tile's reference register at SS is
 ``u_lag_array.g_port[7].g_partner[2].u_group.count[23]$_DFF_P_``. At TT and
@@ -268,13 +269,20 @@ at TT and 68.8 to 72.4 ps at FF (run 18).
 
 These late arrivals carry the late derate and the late slews on every cell
 and net of the tree, so they lie above the midway arrivals of section 4.1 by
-half the difference between late and early. For ``cfg_clk`` at SS the clock
-report gives 120.2 to 123.8 ps, and sign-off's mean of run 18 is 113.5 ps,
-7 to 10 ps lower, for this reason. On the tile of run 20 at
-SS the hand-off's writing session gave late arrivals of 192.6 to 210.5 ps
-and early ones of 161.9 to 176.8 ps over the 3,430 flip-flops of ``clk``,
-with a mean midway arrival of 185.2 ps, which is sign-off's mean. The same
-session on the top will give the ``cfg_clk`` figures. The clock report's
+half the difference between late and early. The hand-off's writing session
+on run 20's top gave the ``cfg_clk`` arrivals of the following table over
+its 72 flip-flops. The late range is the clock report's, and the mean of
+the midway arrivals is sign-off's mean, 7 to 10 ps below that range.
+
+=======  ================  ================  ==================
+corner   late              early             mean of midway
+=======  ================  ================  ==================
+SS       120.2 to 123.8    103.1 to 106.0    113.5
+TT       87.3 to 90.7      75.3 to 78.1      83.0
+FF       68.8 to 72.4      59.6 to 62.5      65.9
+=======  ================  ================  ==================
+
+The clock report's
 figures serve the limits only. The chip's tree and the port budgets use the
 figures of section 4.1.
 

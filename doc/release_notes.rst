@@ -43,9 +43,10 @@ Its layout is to be that of release 1.0, since no RTL, floorplan or flow
 stage changed. Run 20 rebuilt the tile's final DEF with the sha256
 ``ae0848202a9edea44cc9043418c5dfa519e8946d4ad8399ec19d61dba0e9a848``, the
 same as a rebuild of release 1.0's commit on this machine (run 21) and on
-another machine of the same kind. The top's final DEF had not been built
-when these notes were written, and release 1.0's run recorded no hash of
-its own.
+another machine of the same kind. Its top's final DEF has the sha256
+``b3e72c7d29385464772786b23447c26ace74bde2407398f05607bfc9f85eac47``, which
+no other build can be compared with, since run 21 stopped before the top
+and release 1.0's run recorded no hash.
 
 The changes against release 1.0 are the following.
 
@@ -94,8 +95,10 @@ tile flow           8,368 s, detailed routing 7,547 s in seven iterations
 tile verdict        ``SIGNOFF PASS corr_tile: 27 passed; not applicable: lock,
                     frozen, macros, antenna, rebuilt, levels, faults``
 top                 detailed routing 4,960 s in seven iterations (8,260 to 0
-                    violations), then the routed repair from 07:25 UTC, whose
-                    rerouting began at 8,059 violations
+                    violations), routed repair from 07:25 UTC (rerouting from
+                    8,059 violations to 0), final database at 08:51 UTC,
+                    DEF sha256 ``b3e72c7d...eac47``; own checks and sign-off
+                    not reached
 hand-off            not reached
 record              ``runs/release_run_1_0_1.rst``
 ==================  ==============================================================

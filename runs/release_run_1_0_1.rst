@@ -20,8 +20,10 @@ tile flow           8,368 s, detailed routing 7,547 s
 tile verdict        ``SIGNOFF PASS corr_tile: 27 passed; not applicable: lock,
                     frozen, macros, antenna, rebuilt, levels, faults``
 top                 detailed routing 4,960 s in seven iterations (8,260 to 0
-                    violations), then the routed repair from 07:25 UTC, whose
-                    rerouting began at 8,059 violations
+                    violations), routed repair from 07:25 UTC (rerouting from
+                    8,059 violations to 0), final database at 08:51 UTC,
+                    DEF sha256 ``b3e72c7d...eac47``; own checks and sign-off
+                    not reached
 hand-off            not reached
 ==================  ===========================================================
 
@@ -85,8 +87,21 @@ check failed on release 1.0's SDC at its first ``source`` line::
 
 where the last line is release 1.0's ``corr_top_common.sdc`` read alone. It
 also failed on a ``read_verilog ../corr_tile.v`` line and on a port named
-``~/x``. The top's hand-off was not exercised, because no routed top was
-at hand.
+``~/x``.
+
+At the top, only the writing stage of the hand-off ran, for mode ``func`` at
+the three corners, on run 20's final database at 08:52 UTC (commit
+``fcfad6c``). Its report gave the clock arrivals below, which trace the
+clock report's higher ``cfg_clk`` figures to its late arrivals (integration
+notes, section 4.2)::
+
+    cfg_clk    72 flip-flops, late 120.2 to 123.8, early 103.1 to 106.0, helper's mean 113.5
+    clk      5838 flip-flops, late 333.2 to 515.6, early 285.1 to 443.3, helper's mean 447.9
+    cfg_clk  reference u_reg_port.reg_rdata[29]$_SDFFE_PN0P_/CLK, early 104.8, late 122.3, midway 113.5
+    clk      reference g_tile[4].u_bank.address_1[1]$_DFF_P_/CLK, early 413.5, late 482.3, midway 447.9
+
+The top's read sessions did not run, because run 20's top sign-off, whose
+figures they compare with, had not run.
 
 3 Layout hashes
 ===============

@@ -54,13 +54,14 @@ Release 1.0.1 is prepared but **not released**. It writes the hand-off SDC
 of each level for each mode and corner, which a timer reads without any
 other file, and it corrects the documents. The layout stays that of 1.0.
 Its release run, run 20 from a clean checkout of `2080893`, signed off the
-tile (`SIGNOFF PASS corr_tile: 27 passed`) and had routed the top, but its
+tile (`SIGNOFF PASS corr_tile: 27 passed`) and built the final top, but its
 remaining phases take longer than the session that started them on this
 machine, whose tile detailed routing took 7,547 s against 3,155 s in run 19
 (`runs/release_run_1_0_1.rst`). The hand-off code also changed after
 `2080893`, so the next release run must be made at a later commit. On run 20's tile, the hand-off's six timing
 sessions on the hand-off SDC alone equalled sign-off's worst setup and hold
-in both modes at every corner. The top's hand-off has not yet run.
+in both modes at every corner. At the top only the SDC writing ran, since
+run 20's top sign-off was not reached.
 
 A rebuild on another machine of the same kind is exact in its layout. Run
 20, run 21 (a clean rebuild of `4789116` here) and a rebuild of `4789116` on
