@@ -72,9 +72,9 @@ set register_reference [at_mean_arrival cfg_clk]
 
 # rst_n and cfg_rst_n arrive without a clock and enter their reset
 # synchronisers as data, so the wire to the first stage is bounded to
-# one clk period. The zero input delay only names the domain.
-set_input_delay {*}$compute_reference  0 [get_ports rst_n]
-set_input_delay {*}$register_reference 0 [get_ports cfg_rst_n]
+# one clk period. Both are sampled on cfg_clk first, and the zero input
+# delay only names that domain.
+set_input_delay {*}$register_reference 0 [get_ports {rst_n cfg_rst_n}]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 
 # The first synchroniser stage absorbs any hold window of an

@@ -339,13 +339,19 @@ figures that the chip's reset logic needs are given in the following table.
 ===================  ===============================  ===============================
 item                 ``rst_n``                        ``cfg_rst_n``
 ===================  ===============================  ===============================
-domain               compute, ``clk``                 register port, ``cfg_clk``
+domain               compute, ``clk``, sampled on     register port, ``cfg_clk``
+                     ``cfg_clk`` first
 assertion            asynchronous, active low         asynchronous, active low
 minimum low time     40 ns, four ``cfg_clk`` cycles   40 ns, four ``cfg_clk`` cycles
 in reset from        the 4th rising ``clk`` edge      the 3rd rising ``cfg_clk``
-                     after the fall                   edge after the fall
-after release        CLEAR phase of 128 cycles,       requests are accepted
-                     then IDLE from ``clk`` edge 132
+                     after ``cfg_clk`` edge 2 after   edge after the fall
+                     the fall; the register port is
+                     closed from ``cfg_clk`` edge 3
+after release        CLEAR phase of 128 cycles,       requests are accepted from
+                     then IDLE from ``clk`` edge 132  ``cfg_clk`` edge 3
+                     after ``cfg_clk`` edge 2;
+                     requests are accepted from
+                     ``cfg_clk`` edge 5
 clears               the frame, status, drop          configuration registers, a
                      counters, a held start, an       held start, an armed capture
                      armed capture
@@ -367,8 +373,11 @@ again, and after ``cfg_rst_n`` the configuration must be written again
 A frame is run as follows.
 
 1. After reset, wait until ``STATUS.PHASE`` reads IDLE.
-2. Arm ``CTRL.CAPTURE`` and let the TDC deliver one tag. Once bit 31 of
-   ``TAG_DELTA`` is set, write its bits 23:0 to ``SLOT_ADJUST``.
+2. Arm ``CTRL.CAPTURE`` and read ``TAG_DELTA`` once bit 31 is set. Repeat
+   over enough tags to include one of the TDC's shortest latency, and write
+   to ``SLOT_ADJUST`` the captured bits 23:0 that lie furthest ahead modulo
+   2^24. Tags of that latency then arrive with lateness 0, and tags up to
+   three slots later are kept.
 3. Write ``ENABLE``, ``FRAME_LEN`` and ``OFFSET_0`` to ``OFFSET_7``.
 4. Write ``CTRL.START``.
 5. Read the 1,024 beats from the ``dma_`` port. ``FRAME_S0`` gives the frame's

@@ -71,6 +71,9 @@ scan_out       out    9      -         scan chain outputs
 Lane i is detector channel i. ``scan_en`` must be held at 0 in functional
 operation. Scan chains 0 to 7 are clocked by ``clk``, chain 8 by ``cfg_clk``.
 
+The figures of this specification hold at these two periods. The block is not
+specified at others.
+
 3 Tag input and binning
 =======================
 
@@ -151,11 +154,13 @@ code   phase     activity
 =====  ========  ==============================================================
 
 After READOUT the sequencer returns to IDLE and ``STATUS.FRAMES`` increments.
-The COUNT phase lasts from the start until the frame's last slot word has
+The sequencer is IDLE, and ``FRAMES`` has incremented, from the ``clk`` edge
+after the one at which the last beat is transferred. A held start acts at the
+edge after that. The COUNT phase lasts from the start until the frame's last slot word has
 been correlated. The slot words themselves are correlated at one per cycle,
 with no stall, so a frame of N slots takes N cycles of correlation. From the
-start to the first readout beat takes N + 4 cycles for the slots to close,
-plus at most 100 cycles.
+edge at which the start acts to the edge at which ``dma_valid`` rises with the
+first beat takes N + 4 cycles for the slots to close, plus at most 100 cycles.
 
 4.3 Correlation
 ---------------
@@ -198,8 +203,9 @@ A beat is transferred at an edge at which ``dma_valid`` and ``dma_ready`` are
 both high. Once ``dma_valid`` is high it stays high, with ``dma_data`` and
 ``dma_last`` unchanged, until the beat is transferred. ``dma_valid`` may rise
 whether or not ``dma_ready`` is high. With ``dma_ready`` held high the block
-delivers one beat per cycle after the first. Outside READOUT ``dma_valid`` is
-low.
+delivers one beat per cycle after the first. From the first beat until the
+last is transferred, ``dma_valid`` stays high. Outside READOUT ``dma_valid``
+is low.
 
 5 Register port
 ===============
@@ -215,15 +221,19 @@ The register port is a four-phase handshake on ``cfg_clk``.
 2. The block performs the access and raises ``reg_ack``. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The host lowers ``reg_req``.
-4. The block lowers ``reg_ack``. The host may then start the next access.
+4. The block lowers ``reg_ack`` at the first ``cfg_clk`` edge at which
+   ``reg_req`` is low. The host may then start the next access.
 
 Every access passes to the compute domain and is performed there before it is
-acknowledged. A request is taken at the first ``cfg_clk`` edge at which
+acknowledged. A read returns the value that the register holds at one ``clk``
+edge after the ``cfg_clk`` edge that took the request and before the one at
+which ``reg_ack`` rises. A request is taken at the first ``cfg_clk`` edge at which
 ``reg_req`` is high, ``reg_ack`` is low and the register port is open
 (section 7.1). ``reg_ack`` rises at the third ``cfg_clk`` edge after the one
 that took the request, so a host that samples it on ``cfg_clk`` sees it high
 at the fourth. This holds for reads and writes, in every phase, at the nominal
-clocks. While the compute domain is in reset, accesses wait (section 7.2).
+clocks. While the register port is closed, accesses wait (sections 7.1 and
+7.2).
 Accesses are performed one at a time and in order.
 
 5.2 Register map
@@ -293,7 +303,8 @@ A write to ``CTRL.CAPTURE`` arms the capture. The next tag with
 number s and the edge c at which it was sampled give
 ``TAG_DELTA`` = s - σ(c) modulo 2^24, and ``VALID`` is set. If several lanes
 carry a tag at that edge, the lowest lane is captured. ``VALID`` is cleared
-when the capture is armed again.
+when the capture is armed again. Bits 23:0 keep the last captured value until
+the next capture.
 
 A write to ``SLOT_ADJUST`` of value a adds a to the slot counter, modulo 2^24,
 at the edge at which the write is performed: σ(c) for every later edge is a
@@ -306,7 +317,7 @@ any other phase is acknowledged and has no effect.
 ----------
 
 ``DROP_c`` counts the tags of channel c dropped by the rules of section 3.2,
-from the edge at which the last frame started, and saturates at 0xFFFF. It
+from the edge after the one at which the last frame started, and saturates at 0xFFFF. It
 keeps counting after the frame ends (between frames every tag on an enabled
 channel is dropped) until the next start clears it. The channel enables that
 apply are those of the current frame configuration; after a compute-domain
@@ -323,18 +334,27 @@ Each must be held low for at least 40 ns (four ``cfg_clk`` cycles). This
 covers each domain's own reset synchroniser, the synchroniser that carries it
 into the other domain and the handshakes that it clears.
 
-A reset acts after its synchroniser. From the fourth rising edge of its clock
-after ``rst_n`` falls, the compute domain is in reset. From the third rising
-``cfg_clk`` edge after ``cfg_rst_n`` falls, the register port is in reset.
-Until then outputs may still change as in normal operation.
+A reset acts after its synchronisers. ``rst_n`` is sampled on ``cfg_clk``
+first, and the compute domain takes its reset from there. Counting edge 1 as
+the first rising ``cfg_clk`` edge after ``rst_n`` falls, the register port is
+closed from ``cfg_clk`` edge 3, and the compute domain is in reset from the
+fourth rising ``clk`` edge after ``cfg_clk`` edge 2. At the nominal clocks that
+``clk`` edge comes before ``cfg_clk`` edge 3, so ``reg_ack`` can rise at
+``cfg_clk`` edge 1 or 2 but never while the compute domain is in reset. An
+access that is not acknowledged by edge 2 is abandoned at edge 3 and sent
+again when the port opens. From the third rising ``cfg_clk`` edge after
+``cfg_rst_n`` falls, the register port is in reset. Until then outputs may
+still change as in normal operation.
 
-The release passes through the same synchronisers. Edges are counted from
-the release as they are from the assertion, edge 1 being the first rising
-edge of the clock after the reset rises. The compute domain runs from clk
-edge 4 after ``rst_n`` rises, and the register port from ``cfg_clk`` edge 3
-after ``cfg_rst_n`` rises. The register port also waits for the compute
-domain, whose reset ends at clk edge 3. The port sees that at the next
-``cfg_clk`` edge and counts it as its own edge 1.
+The release passes through the same synchronisers, and edges are counted from
+it as from the assertion, edge 1 being the first rising edge of the clock
+after the reset rises. In this specification ``clk`` edges that are counted
+from an ``rst_n`` edge are counted from ``cfg_clk`` edge 2 after it, ``clk``
+edge 1 being the first rising ``clk`` edge after that ``cfg_clk`` edge. The
+compute domain runs from ``clk`` edge 4 after ``rst_n`` rises. The register
+port opens at ``cfg_clk`` edge 5 after ``rst_n`` rises, once it has seen the
+end of the compute domain's reset, and at ``cfg_clk`` edge 3 after
+``cfg_rst_n`` rises.
 
 The following table gives the first edge at which each port acts after a
 release.
@@ -346,9 +366,7 @@ rst_n      ``tag_valid``            clk edge 4. A tag sampled there is judged, a
                                     dropped and counted. A tag sampled at edge 3 is ignored.
 rst_n      ``CTRL.START``           clk edge 132, the first edge after the CLEAR phase, which runs
                                     from edge 4 to edge 131
-rst_n      ``reg_req``              ``cfg_clk`` edge 3 counted from the first ``cfg_clk`` edge after
-                                    clk edge 3. This is ``cfg_clk`` edge 3 after ``rst_n`` rises, or
-                                    edge 4 when a ``cfg_clk`` edge comes before clk edge 3.
+rst_n      ``reg_req``              ``cfg_clk`` edge 5
 rst_n      ``dma_valid``            low until the readout of a frame started at edge 132 or later,
                                     at least N + 4 cycles after its start (section 4.2)
 cfg_rst_n  ``reg_req``              ``cfg_clk`` edge 3
@@ -361,15 +379,15 @@ A request raised before its first edge waits and is taken at that edge. Its
 ``reg_ack`` rises at the third ``cfg_clk`` edge after the one that took it.
 A start that reaches the compute domain during the CLEAR phase is held and
 acts at edge 132. A start written before the register port opens acts at
-edge 132 too, since at the nominal clocks its access is performed within 50
+edge 132 too, since at the nominal clocks its access is performed within 40
 clk cycles of the release, inside the CLEAR phase.
 
 The figures hold for a release that meets the recovery time of the
 synchroniser's first flop at edge 1. A release inside that window may be
 seen one edge later, and every figure that counts from it then moves by one
-edge. In the same way, a ``cfg_clk`` edge within the setup window after clk
-edge 3 may miss the end of the compute domain's reset, and the register port
-then takes its first request one ``cfg_clk`` edge later.
+edge. In the same way, a ``clk`` edge within the setup window after
+``cfg_clk`` edge 2 may miss the synchroniser's output, and every ``clk`` edge
+counted from it then moves by one.
 
 7.2 rst_n alone
 ---------------
@@ -391,7 +409,8 @@ it again. An access that was waiting, or that was in progress when the reset
 arrived, is performed in full after the CLEAR phase has started and is
 acknowledged once. A write is then stored, a read returns the value after the
 reset, and a start acts when CLEAR has finished. An access that had already
-been acknowledged before the reset is not repeated.
+An access whose ``reg_ack`` rose before the compute domain entered reset
+(section 7.1) is not repeated.
 
 7.3 cfg_rst_n alone
 -------------------
@@ -399,7 +418,8 @@ been acknowledged before the reset is not repeated.
 While the register domain is in reset, ``reg_ack`` is low and requests are
 ignored. The register domain's reset also reaches the compute domain, where
 it returns ``ENABLE``, ``FRAME_LEN`` and ``OFFSET_g`` to their reset values,
-drops a held start and disarms the capture. An access in progress is dropped.
+drops a held start and disarms the capture. An access in progress is not
+acknowledged. It may already have been performed.
 A frame in progress completes with the configuration that it copied at its
 start, including its readout. Status registers, drop counters and the slot
 counter are not affected.
@@ -416,14 +436,16 @@ comes out of reset idle after the CLEAR phase.
 The following table gives the outcome wherever two requests can meet on one
 register, resource or slot.
 
-================================================  ==========================================================
+================================================  =============================================================
 case                                              outcome
-================================================  ==========================================================
+================================================  =============================================================
 register write during a frame                     stored at once; used from the next start on
 write acknowledged, then start                    the frame uses the written value
 start while the sequencer is busy                 held, acts when IDLE; a second start merges with it
 start and capture in one write                    both act; the capture takes the next tag
 SLOT_ADJUST during a frame                        acknowledged, no effect
+SLOT_ADJUST as a held start acts                  applied, with S0 taken after it, if performed up to the start
+                                                  edge; otherwise no effect
 offset above D - 1                                stored and read back as D - 1
 two read ports with one offset                    both report the same counts
 two tags for one channel, slot and bin            one hit; neither is counted as dropped
@@ -434,10 +456,12 @@ tag on a disabled channel                         ignored, not counted
 tags on several lanes in one cycle                each judged on its own
 capture with tags on several lanes                the lowest lane is captured
 dma_ready low during readout                      the stream waits; no beat is lost or repeated
-rst_n during a register access                    access performed after the reset, acknowledged once
-cfg_rst_n during a register access                access dropped, no acknowledge
+rst_n during a register access                    acknowledged before the compute domain is in reset and not
+                                                  repeated, or else performed after the reset and acknowledged
+                                                  once (section 7.1)
+cfg_rst_n during a register access                no acknowledge; the access may already have been performed
 rst_n during a frame or readout                   frame abandoned, dma_valid low
 cfg_rst_n during a frame                          frame completes with its own configuration
 counter reaching 2^32 - 1                         holds at 2^32 - 1 (cannot happen within one frame)
 drop counter reaching 0xFFFF                      holds at 0xFFFF until the next start
-================================================  ==========================================================
+================================================  =============================================================

@@ -191,10 +191,16 @@ false path.
 3.2 Resets
 ----------
 
-Each raw reset enters a reset synchroniser (``corr_reset_sync``) in its own
-domain. Each domain's synchronised reset is also carried into the other domain
-through a second reset synchroniser, where it clears that domain's end of the
-handshake, so both ends always leave reset together. All other flip-flops use
+``cfg_rst_n`` enters a reset synchroniser (``corr_reset_sync``) in the
+register domain. ``rst_n`` enters one on ``cfg_clk`` as well, and the compute
+domain takes its reset from that synchroniser through a second one on
+``clk``. The register port closes as soon as the first sees ``rst_n`` low, so
+it stops acknowledging before the compute domain enters reset, and an access
+that was not acknowledged is sent again once the port opens. Each domain's
+synchronised reset is also carried into the other domain through a second
+reset synchroniser, where it clears that domain's end of the handshake, so
+both ends always leave reset together. The port opens only once it has seen
+the compute domain leave reset. All other flip-flops use
 synchronous resets, because ASAP7 has no scan flip-flop with an asynchronous
 reset. The reset lengths and latencies are those of the interface
 specification, section 7.

@@ -87,13 +87,14 @@ reason = "the register domain's raw reset is sampled by its two-flop reset synch
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_reset_ctrl.u_compute_sync.first_stage"]
-reason = "the compute domain's raw reset is sampled by its two-flop reset synchroniser"
+to     = ["u_reset_ctrl.u_compute_request_sync.first_stage"]
+reason = "the compute domain's raw reset is sampled on cfg_clk first by a two-flop reset synchroniser, so that the register port closes before the compute domain enters reset"
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_reset_ctrl.compute_reset_n", "u_reset_ctrl.u_register_sync.second_stage"]
-reason = "each domain's synchronised reset reaches the other domain only through a two-flop reset synchroniser there"
+from   = ["u_reset_ctrl.u_compute_request_sync.second_stage", "u_reset_ctrl.compute_reset_n",
+          "u_reset_ctrl.u_register_sync.second_stage"]
+reason = "a synchronised reset reaches the other domain only through a two-flop reset synchroniser there"
 
 [[crossing]]
 scheme = "qualified"

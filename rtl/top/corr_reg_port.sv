@@ -38,10 +38,12 @@ module corr_reg_port (
   // Access control
   // ----------------------------------------------------------------
 
-  // While the compute domain is in reset an access in flight returns to
-  // idle and is sent again once it is out, because reg_req is still
-  // high. An access already acknowledged keeps reg_ack until reg_req
-  // falls, so it is never repeated.
+  // The port is closed from the cfg_clk edge after its synchroniser sees
+  // rst_n low, which comes before the compute domain enters reset, until
+  // the compute domain has left reset. While it is closed an access in
+  // flight returns to idle and is sent again once it opens, because
+  // reg_req is still high. An access already acknowledged keeps reg_ack
+  // until reg_req falls, so it is never repeated.
   logic busy;
   logic start_access;
   logic finish_access;

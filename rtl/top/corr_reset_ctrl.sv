@@ -21,11 +21,24 @@ module corr_reset_ctrl
   // Compute domain
   // ----------------------------------------------------------------
 
+  // rst_n is sampled on cfg_clk first, and the compute domain takes its
+  // reset from that synchroniser. The register port closes at the cfg_clk
+  // edge after the synchroniser's output falls, and the compute domain
+  // enters reset four clk edges after it, so that no acknowledge can rise
+  // once the compute domain is in reset. An access that was not
+  // acknowledged by then is sent again once the port opens.
+  logic compute_request_n;
   logic compute_sync_n;
+
+  corr_reset_sync u_compute_request_sync (
+    .clk         (cfg_clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (compute_request_n)
+  );
 
   corr_reset_sync u_compute_sync (
     .clk         (clk),
-    .reset_in_n  (rst_n),
+    .reset_in_n  (compute_request_n),
     .reset_out_n (compute_sync_n)
   );
 
@@ -54,11 +67,18 @@ module corr_reset_ctrl
     .reset_out_n (register_reset_clk_n)
   );
 
+  // The register port is closed from the cfg_clk edge after rst_n is seen
+  // low until the compute domain's own reset, seen from cfg_clk, has
+  // ended.
+  logic compute_release_cfg_n;
+
   corr_reset_sync u_compute_to_cfg (
     .clk         (cfg_clk),
     .reset_in_n  (compute_reset_n),
-    .reset_out_n (compute_reset_cfg_n)
+    .reset_out_n (compute_release_cfg_n)
   );
+
+  assign compute_reset_cfg_n = compute_request_n && compute_release_cfg_n;
 
   // ----------------------------------------------------------------
   // Tile resets

@@ -202,7 +202,9 @@ module corr_xcheck_tb;
     cfg_rst_n = 1'b0;
 
     fork
+      // rst_n reaches the compute domain through a cfg_clk synchroniser
       begin
+        repeat (2) @(posedge cfg_clk);
         repeat (COMPUTE_LATENCY) @(posedge clk);
         compute_checked <= 1'b1;
       end
