@@ -53,7 +53,8 @@
       "+test=backpressure +seed=7",
       "+test=resets +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=release +seed=10"
+      "+test=release +seed=10",
+      "+test=reset_access +seed=11 +limit_ns=400000"
     ]
   },
   "spec": "doc/interface.rst",

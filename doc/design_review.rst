@@ -7,7 +7,8 @@ Algieba-CORR design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second reading of the plan and the
-requirements added four cases (S1 to S4). Each finding is listed in the
+requirements added four cases (S1 to S4), and a fault found in the reset
+handshake after release 1.0 added S5. Each finding is listed in the
 following table with the fix that the design carries and the bench run or
 flow run that covers it. Bench runs are named as in the testbench's run list
 (``test=NAME``).
@@ -38,12 +39,16 @@ R11    Outputs kept moving for the synchroniser latency after a raw    minor    
        reset fell                                                                bench checks from that edge on
 S1     After a reset of one domain the registers and a shadow copy     serious   The configuration is held once, in the compute domain, and reset      test=resets (frames after each reset alone)
        disagree, and the next frame silently uses the other values               only by the register-domain reset
-S2     A register access interrupted by ``rst_n`` is never             serious   An access pending at ``rst_n`` is performed in full after the reset   test=reset_sweep
+S2     A register access interrupted by ``rst_n`` is never             serious   An access pending at ``rst_n`` is performed in full after the reset   test=reset_access, test=reset_sweep
        acknowledged, which hangs a four-phase host                               and acknowledged once
 S3     Software cannot find the slot counter's offset to the TDC       serious   ``CTRL.CAPTURE`` records the next tag's slot difference in            test=timebase
        after ``rst_n``                                                           ``TAG_DELTA``; ``SLOT_ADJUST`` applies it
 S4     The frame's first slot S0 depends on the synchroniser phase     minor     ``FRAME_S0`` reports S0 until the next start; the reference model     every run (the model takes S0 from
        and is unknown to the user and the model                                  takes it from there                                                   ``FRAME_S0``)
+S5     An access performed just before ``rst_n`` took effect was       serious   ``rst_n`` is sampled on ``cfg_clk`` first, and the register port      test=reset_access, test=reset_sweep
+       acknowledged after the compute domain had entered reset, and              closes at the next edge, before the compute domain enters reset.
+       the reset wiped its START, capture arm, slot adjustment or                An access not yet acknowledged is sent again once the port opens
+       read value
 =====  ==============================================================  ========  ====================================================================  ==============================================
 
 2 Risks without a fault

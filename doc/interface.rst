@@ -82,9 +82,10 @@ specified at others.
 
 The block keeps a 24-bit slot counter. It assigns to each ``clk`` edge c a
 slot number σ(c), with σ(c + 1) = σ(c) + 1 modulo 2^24. The counter restarts
-from an unspecified value when the compute domain leaves reset. Software
-aligns it to the TDC time base with the ``CTRL.CAPTURE`` command and the
-``SLOT_ADJUST`` register (section 6.4).
+when the compute domain leaves reset. Its value at a given ``clk`` edge after
+the release (section 7.1) is not specified, but is the same after every
+reset. Software aligns it to the TDC time base with the ``CTRL.CAPTURE``
+command and the ``SLOT_ADJUST`` register (section 6.4).
 
 3.2 Tag judgement
 -----------------
@@ -339,10 +340,11 @@ first, and the compute domain takes its reset from there. Counting edge 1 as
 the first rising ``cfg_clk`` edge after ``rst_n`` falls, the register port is
 closed from ``cfg_clk`` edge 3, and the compute domain is in reset from the
 fourth rising ``clk`` edge after ``cfg_clk`` edge 2. At the nominal clocks that
-``clk`` edge comes before ``cfg_clk`` edge 3, so ``reg_ack`` can rise at
-``cfg_clk`` edge 1 or 2 but never while the compute domain is in reset. An
-access that is not acknowledged by edge 2 is abandoned at edge 3 and sent
-again when the port opens. From the third rising ``cfg_clk`` edge after
+``clk`` edge comes before ``cfg_clk`` edge 3, so ``reg_ack`` never rises
+while the compute domain is in reset. An access whose ``reg_ack`` is due at
+``cfg_clk`` edge 1 or 2 (section 5.1) is acknowledged there and is not
+repeated. An access that is not acknowledged by edge 2 is abandoned at edge 3
+and sent again when the port opens. From the third rising ``cfg_clk`` edge after
 ``cfg_rst_n`` falls, the register port is in reset. Until then outputs may
 still change as in normal operation.
 
@@ -379,8 +381,8 @@ A request raised before its first edge waits and is taken at that edge. Its
 ``reg_ack`` rises at the third ``cfg_clk`` edge after the one that took it.
 A start that reaches the compute domain during the CLEAR phase is held and
 acts at edge 132. A start written before the register port opens acts at
-edge 132 too, since at the nominal clocks its access is performed within 40
-clk cycles of the release, inside the CLEAR phase.
+edge 132 too, since at the nominal clocks its access is performed by clk
+edge 40, inside the CLEAR phase.
 
 The figures hold for a release that meets the recovery time of the
 synchroniser's first flop at edge 1. A release inside that window may be
@@ -408,8 +410,7 @@ from clk edge 4 to edge 131 after ``rst_n`` rises, and is IDLE from edge 132
 it again. An access that was waiting, or that was in progress when the reset
 arrived, is performed in full after the CLEAR phase has started and is
 acknowledged once. A write is then stored, a read returns the value after the
-reset, and a start acts when CLEAR has finished. An access that had already
-An access whose ``reg_ack`` rose before the compute domain entered reset
+reset, and a start acts when CLEAR has finished. An access whose ``reg_ack`` rose before the compute domain entered reset
 (section 7.1) is not repeated.
 
 7.3 cfg_rst_n alone

@@ -11,15 +11,21 @@ package corr_tb_pkg;
   import corr_model_pkg::*;
 
   // ----------------------------------------------------------------
-  // Release latency, edges after the reset rises
+  // Reset latency in clock edges
   // ----------------------------------------------------------------
 
-  localparam int COMPUTE_RUN_EDGE = 4;
-  localparam int PORT_OPEN_EDGE   = 3;
-  localparam int ACK_AFTER_TAKEN  = 3;
-  localparam int CLEAR_EDGES      = 128;
-  localparam int CLEAR_LAST_EDGE  = COMPUTE_RUN_EDGE + CLEAR_EDGES - 1;
-  localparam int FIRST_START_EDGE = CLEAR_LAST_EDGE + 1;
+  // rst_n is sampled on cfg_clk first. Clk edges after either edge of rst_n
+  // are counted from cfg_clk edge SAMPLED_EDGE after it.
+  localparam int SAMPLED_EDGE       = 2;
+  localparam int PORT_CLOSE_EDGE    = 3;
+  localparam int COMPUTE_RESET_EDGE = 4;
+  localparam int COMPUTE_RUN_EDGE   = 4;
+  localparam int COMPUTE_OPEN_EDGE  = 5;
+  localparam int PORT_OPEN_EDGE     = 3;
+  localparam int ACK_AFTER_TAKEN    = 3;
+  localparam int CLEAR_EDGES        = 128;
+  localparam int CLEAR_LAST_EDGE    = COMPUTE_RUN_EDGE + CLEAR_EDGES - 1;
+  localparam int FIRST_START_EDGE   = CLEAR_LAST_EDGE + 1;
 
   // Every procedure lives in a class because Verilator inlines module tasks
   // at each call site, which makes this bench too large to compile.
@@ -141,19 +147,6 @@ package corr_tb_pkg;
     endfunction
 
     // ----------------------------------------------------------------
-    // Clock edge bookkeeping
-    // ----------------------------------------------------------------
-
-    real last_cfg_toggle_time = 0.0;
-
-    task watch_cfg_toggles();
-      forever begin
-        @(drive.cfg_clk);
-        last_cfg_toggle_time = $realtime;
-      end
-    endtask
-
-    // ----------------------------------------------------------------
     // Reset tracking
     // ----------------------------------------------------------------
 
@@ -168,7 +161,15 @@ package corr_tb_pkg;
     real compute_settled_time = 0.0;
     real config_settled_time  = 0.0;
 
-    // Release edges as the block counts them
+    // rst_n as the compute domain takes it, from cfg_clk edge SAMPLED_EDGE
+    // after each change. rst_low_edges and rst_high_edges count clk edges
+    // from there, compute_port_edges counts cfg_clk edges from the rise.
+    bit  sampled_rst_n        = 1'b0;
+    bit  sampled_previous     = 1'b0;
+    real sampled_change_time  = 0.0;
+    real compute_reset_time   = 0.0;
+
+    // Reset edges as the block counts them
     real    release_window        = 0.005;
     real    last_clk_edge_time    = 0.0;
     real    last_cfg_edge_time    = 0.0;
@@ -176,7 +177,6 @@ package corr_tb_pkg;
     bit     compute_release_exact = 1'b1;
     bit     config_release_exact  = 1'b1;
     longint compute_first_edge    = 0;
-    real    compute_exit_time     = 0.0;
     int     compute_port_edges    = 0;
     bit     compute_port_exact    = 1'b1;
     real    compute_open_time     = 0.0;
@@ -203,7 +203,8 @@ package corr_tb_pkg;
         @(drive.rst_n);
         if (drive.rst_n) begin
           rst_rise_time         = $realtime;
-          compute_release_exact = clear_of_edge(last_clk_edge_time, clk_period);
+          compute_port_exact    = clear_of_edge(last_cfg_edge_time, cfg_period);
+          compute_release_exact = compute_port_exact;
         end else begin
           rst_fall_time = $realtime;
         end
@@ -218,21 +219,37 @@ package corr_tb_pkg;
       end
     endtask
 
-    // Change a reset just after a clk falling edge and clear of cfg_clk edges,
-    // so that the testbench counts the same synchroniser edges as the block.
-    task reset_change_point();
+    // A change clear of cfg_clk edges, whose cfg_clk edge SAMPLED_EDGE is
+    // clear of clk edges, is counted by the testbench as by the block
+    function bit change_clear(real change_time);
       real since;
+      real sampled_time;
+
+      since = change_time - last_cfg_edge_time;
+      since = since - (cfg_period / 2.0) * $floor(since / (cfg_period / 2.0));
+      if (since < 0.2 || since > cfg_period / 2.0 - 0.2)
+        return 1'b0;
+
+      sampled_time = last_cfg_edge_time
+                   + cfg_period * ($floor((change_time - last_cfg_edge_time) / cfg_period) + real'(SAMPLED_EDGE));
+      since = sampled_time - last_clk_edge_time;
+      since = since - clk_period * $floor(since / clk_period);
+      return since >= release_window && clk_period - since >= release_window;
+    endfunction
+
+    // Change a reset just after a clk falling edge, at a point at which both
+    // the change and the one length_ns later are clear
+    task reset_change_point(real length_ns);
       forever begin
         @(negedge drive.clk);
         #0.05;
-        since = $realtime - last_cfg_toggle_time;
-        if (since > 0.2 && since < cfg_period / 2.0 - 0.2)
+        if (change_clear($realtime) && change_clear($realtime + length_ns))
           break;
       end
     endtask
 
     task pulse_reset(bit compute_side, bit register_side, real length_ns);
-      reset_change_point();
+      reset_change_point(length_ns);
       if (compute_side)
         drive.rst_n = 1'b0;
       if (register_side)
@@ -485,10 +502,10 @@ package corr_tb_pkg;
       if (!outputs_judged)
         return;
 
-      // From the fourth edge after rst_n falls the compute domain is in reset
-      if (rst_low_edges >= 5) begin
+      // The compute domain is in reset from clk edge COMPUTE_RESET_EDGE
+      if (rst_low_edges > COMPUTE_RESET_EDGE) begin
         if (sense.dma_valid !== 1'b0)
-          fail($sformatf("dma_valid is %b at the %0dth edge after rst_n fell", sense.dma_valid, rst_low_edges));
+          fail($sformatf("dma_valid is %b at clk edge %0d after rst_n fell", sense.dma_valid, rst_low_edges));
         previous_valid = 1'b0;
         return;
       end
@@ -547,18 +564,22 @@ package corr_tb_pkg;
     endfunction
 
     task watch_clk();
+      bit compute_rst_n;
       forever begin
         @(posedge drive.clk);
         edge_count++;
         last_clk_edge_time = $realtime;
-        if (drive.rst_n) begin
+
+        // A clk edge at the instant of the sampled change does not see it
+        compute_rst_n = ($realtime > sampled_change_time) ? sampled_rst_n : sampled_previous;
+        if (compute_rst_n) begin
           rst_low_edges = 0;
           if (rst_high_edges < 1000000)
             rst_high_edges++;
-          if (rst_high_edges == 1)
-            compute_first_edge = edge_count;
-          if (rst_high_edges == COMPUTE_RUN_EDGE - 1)
-            compute_exit_time = $realtime;
+          if (rst_high_edges == 1) begin
+            compute_first_edge    = edge_count;
+            compute_release_exact = compute_release_exact && clear_of_edge(sampled_change_time, clk_period);
+          end
           if (rst_high_edges == COMPUTE_RUN_EDGE)
             compute_settled_time = $realtime;
           if (rst_high_edges == CLEAR_LAST_EDGE)
@@ -568,11 +589,14 @@ package corr_tb_pkg;
           rst_high_edges       = 0;
           clear_last_edge_time = 0.0;
         end
-        if (rst_low_edges >= 5)
+
+        if (rst_low_edges > COMPUTE_RESET_EDGE)
           outputs_judged = 1'b1;
         monitor_dma();
-        if (rst_low_edges == 4)
+        if (rst_low_edges == COMPUTE_RESET_EDGE) begin
+          compute_reset_time = $realtime;
           on_compute_reset();
+        end
       end
     endtask
 
@@ -595,12 +619,9 @@ package corr_tb_pkg;
         return;
       end
 
-      if (sense.reg_ack === 1'b1 && !previous_ack) begin
+      if (sense.reg_ack === 1'b1 && !previous_ack)
         if (drive.reg_req !== 1'b1 && !(cfg_rst_low_edges inside {[1:3]}))
           fail("reg_ack rose with no request waiting");
-        if (rst_low_cfg_edges >= 5)
-          fail("reg_ack rose while the compute domain is in reset");
-      end
       previous_ack = sense.reg_ack === 1'b1;
     endfunction
 
@@ -618,7 +639,24 @@ package corr_tb_pkg;
       forever begin
         @(posedge drive.cfg_clk);
         last_cfg_edge_time = $realtime;
-        rst_low_cfg_edges  = drive.rst_n ? 0 : rst_low_cfg_edges + 1;
+        if (drive.rst_n) begin
+          rst_low_cfg_edges = 0;
+          if (compute_port_edges < 1000000)
+            compute_port_edges++;
+        end else begin
+          rst_low_cfg_edges++;
+          compute_port_edges = 0;
+        end
+        if (rst_low_cfg_edges == SAMPLED_EDGE || compute_port_edges == SAMPLED_EDGE) begin
+          sampled_previous    = sampled_rst_n;
+          sampled_rst_n       = drive.rst_n;
+          sampled_change_time = $realtime;
+        end
+        if (compute_port_edges == COMPUTE_OPEN_EDGE) begin
+          compute_open_time  = $realtime;
+          compute_open_exact = compute_port_exact;
+        end
+
         if (drive.cfg_rst_n) begin
           cfg_rst_low_edges = 0;
           if (cfg_rst_high_edges < 1000000)
@@ -633,25 +671,6 @@ package corr_tb_pkg;
           cfg_rst_high_edges = 0;
         end
 
-        // The compute reset ends at clk edge 3 after rst_n rises, and the
-        // register port counts its own edges from the next cfg_clk edge.
-        if (!drive.rst_n) begin
-          compute_port_edges = 0;
-        end else if (compute_port_edges > 0) begin
-          if (compute_port_edges < 1000000)
-            compute_port_edges++;
-        end else if (rst_high_edges >= COMPUTE_RUN_EDGE - 1) begin
-          compute_port_edges = 1;
-          compute_port_exact = compute_release_exact && $realtime - compute_exit_time >= release_window;
-        end else if (rst_high_edges == COMPUTE_RUN_EDGE - 2
-                     && last_clk_edge_time + clk_period - $realtime < release_window) begin
-          compute_port_edges = 1;
-          compute_port_exact = 1'b0;
-        end
-        if (compute_port_edges == PORT_OPEN_EDGE) begin
-          compute_open_time  = $realtime;
-          compute_open_exact = compute_port_exact;
-        end
         if (cfg_rst_low_edges >= 4)
           cfg_outputs_judged = 1'b1;
         monitor_ack();
@@ -664,14 +683,22 @@ package corr_tb_pkg;
     // Register host
     // ----------------------------------------------------------------
 
-    bit  host_busy      = 1'b0;
-    real ack_rise_time  = 0.0;
-    real ack_cycles_max = 0.0;
+    bit  host_busy         = 1'b0;
+    real request_rise_time = 0.0;
+    real ack_rise_time     = 0.0;
+    real ack_cycles_max    = 0.0;
+    int  ack_count         = 0;
 
+    // From the clk edge at which the compute domain is in reset until the
+    // register port has opened again, no acknowledge may rise
     task watch_ack();
       forever begin
         @(posedge sense.reg_ack);
         ack_rise_time = $realtime;
+        ack_count++;
+        if (cfg_outputs_judged && compute_reset_time > 0.0 && $realtime > compute_reset_time
+            && (compute_open_time < compute_reset_time || $realtime < compute_open_time + 0.001))
+          fail("reg_ack rose while the compute domain is in reset");
       end
     endtask
 
@@ -680,14 +707,14 @@ package corr_tb_pkg;
     endfunction
 
     function bit access_open();
-      return drive.rst_n && compute_port_edges >= PORT_OPEN_EDGE && drive.cfg_rst_n && cfg_rst_high_edges >= PORT_OPEN_EDGE;
+      return drive.rst_n && compute_port_edges >= COMPUTE_OPEN_EDGE && drive.cfg_rst_n && cfg_rst_high_edges >= PORT_OPEN_EDGE;
     endfunction
 
     // Cfg_clk edges still to come before the register port may take a request
     function int edges_to_open();
       int compute_left;
       int register_left;
-      compute_left  = PORT_OPEN_EDGE - compute_port_edges;
+      compute_left  = COMPUTE_OPEN_EDGE - compute_port_edges;
       register_left = PORT_OPEN_EDGE - cfg_rst_high_edges;
       return (compute_left > register_left) ? compute_left : register_left;
     endfunction
@@ -799,8 +826,9 @@ package corr_tb_pkg;
       drive.reg_wdata    = data;
       drive.reg_req      = 1'b1;
       request_time       = $realtime;
+      request_rise_time  = request_time;
       first_edge_time    = 0.0;
-      requested_in_reset = rst_low_edges >= 4;
+      requested_in_reset = rst_low_edges >= COMPUTE_RESET_EDGE;
       disturbed          = !resets_settled() || !access_open();
 
       forever begin
@@ -821,10 +849,10 @@ package corr_tb_pkg;
         end
         // Hang limit only; the acknowledge edge itself is judged below
         reference_time = latest(request_time, compute_settled_time, config_settled_time);
-        if ($realtime - reference_time > real'(2 * PORT_OPEN_EDGE + ACK_AFTER_TAKEN + 2) * cfg_period) begin
+        if ($realtime - reference_time > real'(COMPUTE_OPEN_EDGE + PORT_OPEN_EDGE + ACK_AFTER_TAKEN + 2) * cfg_period) begin
           fail($sformatf("%s %s not acknowledged %0d cfg_clk cycles after both resets ended",
                          write ? "write to" : "read of", register_name(address),
-                         2 * PORT_OPEN_EDGE + ACK_AFTER_TAKEN + 2));
+                         COMPUTE_OPEN_EDGE + PORT_OPEN_EDGE + ACK_AFTER_TAKEN + 2));
           @(negedge drive.cfg_clk);
           drive.reg_req = 1'b0;
           host_busy     = 1'b0;
@@ -931,16 +959,16 @@ package corr_tb_pkg;
       drive.rst_n     = 1'b0;
       drive.cfg_rst_n = 1'b0;
       #(50.0 + real'(random_between(0, 20000)) / 1000.0);
-      reset_change_point();
+      reset_change_point(0.0);
       if (random_between(0, 1) == 1) begin
         drive.rst_n = 1'b1;
         #(real'(random_between(0, 30000)) / 1000.0);
-        reset_change_point();
+        reset_change_point(0.0);
         drive.cfg_rst_n = 1'b1;
       end else begin
         drive.cfg_rst_n = 1'b1;
         #(real'(random_between(0, 30000)) / 1000.0);
-        reset_change_point();
+        reset_change_point(0.0);
         drive.rst_n = 1'b1;
       end
       while (!resets_settled())
@@ -1996,21 +2024,48 @@ package corr_tb_pkg;
     // Run: minimum-length resets in each cycle of a register transfer
     // ----------------------------------------------------------------
 
-    task sweep_once(int kind, int cycle, bit write);
+    typedef enum int {
+      SWEEP_ENABLE,
+      SWEEP_DELTA,
+      SWEEP_CAPTURE,
+      SWEEP_START
+    } sweep_access_t;
+
+    function string sweep_access_name(sweep_access_t access);
+      case (access)
+        SWEEP_ENABLE:  return "write to ENABLE";
+        SWEEP_DELTA:   return "read of TAG_DELTA";
+        SWEEP_CAPTURE: return "CAPTURE";
+        default:       return "START";
+      endcase
+    endfunction
+
+    task sweep_once(int kind, int cycle, sweep_access_t access);
       bit        compute_side;
       bit        register_side;
+      bit        performed_after;
+      bit        armed;
+      bit        ok;
       bit [31:0] old_enable;
       bit [31:0] new_enable;
       bit [31:0] old_delta;
       bit [31:0] value;
       bit [31:0] status;
       bit        done;
-      real       fall_time;
       real       offset_ns;
       int        frames_before;
+      string     reset_name;
+      string     what;
 
       compute_side  = kind != 1;
       register_side = kind != 0;
+      if (!compute_side)
+        reset_name = "cfg_rst_n";
+      else if (register_side)
+        reset_name = "both resets";
+      else
+        reset_name = "rst_n";
+      what = $sformatf("%s interrupted by %s in cycle %0d", sweep_access_name(access), reset_name, cycle);
 
       old_enable = 32'(8'($urandom) & 8'h7F);
       new_enable = 32'(8'($urandom) | 8'h80);
@@ -2022,14 +2077,18 @@ package corr_tb_pkg;
       reg_read(ADDR_TAG_DELTA, old_delta);
       check(old_delta[31] == 1'b1, "capture before the reset did not complete");
       frames_before = frames_completed;
+      if (access == SWEEP_START)
+        readouts_expected++;
 
       offset_ns = real'(random_between(300, 9700)) / 1000.0;
       fork
         begin
-          if (write)
-            reg_access(1'b1, ADDR_ENABLE, new_enable, value, done);
-          else
-            reg_access(1'b0, ADDR_TAG_DELTA, 0, value, done);
+          case (access)
+            SWEEP_ENABLE:  reg_access(1'b1, ADDR_ENABLE, new_enable, value, done);
+            SWEEP_DELTA:   reg_access(1'b0, ADDR_TAG_DELTA, 0, value, done);
+            SWEEP_CAPTURE: reg_access(1'b1, ADDR_CTRL, CTRL_CAPTURE, value, done);
+            default:       reg_access(1'b1, ADDR_CTRL, CTRL_START, value, done);
+          endcase
         end
         begin
           @(posedge drive.reg_req);
@@ -2038,34 +2097,51 @@ package corr_tb_pkg;
           pulse_reset(compute_side, register_side, reset_min_ns);
         end
       join
-      fall_time = rst_fall_time;
+
+      // rst_n alone performs the access again unless it was acknowledged
+      // before the compute domain entered reset
+      performed_after = kind == 0 && !(done && ack_rise_time < compute_reset_time);
+      armed           = access == SWEEP_CAPTURE && performed_after;
 
       // Outcome of the interrupted access
       if (kind == 0) begin
-        check(done, $sformatf("access interrupted by rst_n in cycle %0d was not acknowledged", cycle));
-        if (done && !write)
-          check(value == old_delta || (value == 0 && ack_rise_time > fall_time),
-                $sformatf("read of TAG_DELTA interrupted by rst_n in cycle %0d gives 0x%08h (before 0x%08h)",
-                          cycle, value, old_delta));
-        if (done && !write && ack_rise_time > fall_time + 4.0 * clk_period + 2.0 * cfg_period)
-          check(value == 0, $sformatf("read of TAG_DELTA acknowledged after rst_n acted returns the old 0x%08h", value));
-        if (done && write)
+        check(done, $sformatf("%s was not acknowledged", what));
+        if (done && access == SWEEP_ENABLE)
           registers.write(ADDR_ENABLE, new_enable);
-      end else if (done && !write) begin
-        check(value == old_delta, $sformatf("read of TAG_DELTA interrupted by cfg_rst_n gives 0x%08h", value));
       end
+      if (done && access == SWEEP_DELTA)
+        check(value == (performed_after ? 32'h0 : old_delta),
+              $sformatf("%s gives 0x%08h, expected 0x%08h", what, value, performed_after ? 32'h0 : old_delta));
 
       // First access after the reset ends, then the state it left
-      expect_read(ADDR_ENABLE, register_side ? ENABLE_RESET : (write ? new_enable : old_enable));
-      if (compute_side)
+      expect_read(ADDR_ENABLE, register_side ? ENABLE_RESET :
+                               ((access == SWEEP_ENABLE && done) ? new_enable : old_enable));
+      if (access == SWEEP_START && performed_after) begin
+        readouts_expected++;
+        wait_readout(readout_timeout(registers.frame_len), ok);
+        check(ok, $sformatf("%s gave no frame after the reset", what));
+        beats.delete();
+        readout_first_edges.delete();
+        readouts_checked = readouts_done;
+      end else if (compute_side) begin
         check_clear_ended();
+      end
       wait_idle(status);
       if (compute_side)
-        check(status == 0, $sformatf("STATUS 0x%08h after rst_n in cycle %0d", status, cycle));
+        check(status == {16'(frames_completed), 11'h0, armed, 4'h0},
+              $sformatf("STATUS 0x%08h after %s", status, what));
       else
         check(status[31:16] == 16'(frames_before) && status[3:0] == 0,
-              $sformatf("STATUS 0x%08h after cfg_rst_n in cycle %0d", status, cycle));
+              $sformatf("STATUS 0x%08h after %s", status, what));
       expect_read(ADDR_TAG_DELTA, compute_side ? 32'h0 : old_delta);
+
+      if (access == SWEEP_CAPTURE) begin
+        script_late[2] = random_between(0, 3);
+        run_script(8'h04);
+        wait_edges(8);
+        reg_read(ADDR_TAG_DELTA, value);
+        check(value[31] == armed, $sformatf("TAG_DELTA 0x%08h after a tag following %s", value, what));
+      end
       expect_read(ADDR_FRAME_LEN, registers.read_value(ADDR_FRAME_LEN));
       check(readouts_expected == 0 && !readout_open, "a frame started that was not asked for");
     endtask
@@ -2133,10 +2209,13 @@ package corr_tb_pkg;
       for (int kind = 0; kind < 3; kind++) begin
         begin_group($sformatf("%s at 40 ns in each of %0d transfer cycles", kinds[kind], cycles));
         for (int cycle = 0; cycle < cycles; cycle++) begin
-          sweep_once(kind, cycle, 1'b1);
-          reg_write(ADDR_FRAME_LEN, 321);
-          sweep_once(kind, cycle, 1'b0);
-          reg_write(ADDR_FRAME_LEN, 321);
+          for (int access = SWEEP_ENABLE; access <= SWEEP_START; access++) begin
+            // cfg_rst_n alone leaves a command's outcome free
+            if (kind == 1 && access >= SWEEP_CAPTURE)
+              continue;
+            sweep_once(kind, cycle, sweep_access_t'(access));
+            reg_write(ADDR_FRAME_LEN, 321);
+          end
         end
         end_group();
       end
@@ -2186,7 +2265,7 @@ package corr_tb_pkg;
       release_time = (rst_rise_time > cfg_rst_rise_time) ? rst_rise_time : cfg_rst_rise_time;
       check(edges_to_open() == edges_left,
             $sformatf("request point passed, %0d cfg_clk edges to the open edge", edges_to_open()));
-      check(compute_release_exact && config_release_exact, "release inside the window of a clock edge");
+      check(compute_port_exact && config_release_exact, "release inside the window of a cfg_clk edge");
 
       checks_before = first_access_checks;
       expect_read(address, expected);
@@ -2195,19 +2274,17 @@ package corr_tb_pkg;
 
       open_time   = (register_open_time > compute_open_time) ? register_open_time : compute_open_time;
       open_number = int'($ceil((open_time - release_time) / cfg_period));
-      if (open_edge > 0)
-        check(open_number == open_edge,
-              $sformatf("port opened at cfg_clk edge %0d after the release, expected %0d", open_number, open_edge));
+      check(open_number == open_edge,
+            $sformatf("port opened at cfg_clk edge %0d after the release, expected %0d", open_number, open_edge));
       $display("release at %0.3f ns: open at cfg_clk edge %0d, request %0d edges ahead, ack %0d edges after the open edge",
                release_time, open_number, edges_left, int'($floor((ack_rise_time - open_time) / cfg_period + 0.01)));
     endtask
 
-    // A cfg_clk edge just after the release comes before clk edge 3, so the
-    // port sees the compute domain's release one cfg_clk edge later.
+    // Release shortly before a cfg_clk edge, which then counts as edge 1
     task pulse_reset_before_cfg_edge(bit register_side);
       real ahead;
 
-      reset_change_point();
+      reset_change_point(0.0);
       drive.rst_n = 1'b0;
       if (register_side)
         drive.cfg_rst_n = 1'b0;
@@ -2242,10 +2319,10 @@ package corr_tb_pkg;
       quiesce();
 
       pulse_reset(1'b1, register_side, reset_min_ns);
-      check(compute_release_exact, "rst_n release inside the window of a clk edge");
       do
         after_clk_edge();
       while (rst_high_edges < COMPUTE_RUN_EDGE - 2);
+      check(compute_release_exact, "rst_n release inside the window of a clock edge");
 
       run_script(8'(1 << early_lane));
       edge_number = script_edge - compute_first_edge + 1;
@@ -2349,10 +2426,10 @@ package corr_tb_pkg;
       for (int edges_left = 1; edges_left <= 2; edges_left++) begin
         reg_write(ADDR_ENABLE, 32'h3C);
         pulse_reset(1'b1, 1'b0, reset_min_ns);
-        request_before_open(edges_left, 0, ADDR_ENABLE, 32'h3C);
+        request_before_open(edges_left, COMPUTE_OPEN_EDGE, ADDR_ENABLE, 32'h3C);
         reg_write(ADDR_ENABLE, 32'h3D);
         pulse_reset_before_cfg_edge(1'b0);
-        request_before_open(edges_left, PORT_OPEN_EDGE + 1, ADDR_ENABLE, 32'h3D);
+        request_before_open(edges_left, COMPUTE_OPEN_EDGE, ADDR_ENABLE, 32'h3D);
       end
       end_group();
 
@@ -2360,10 +2437,10 @@ package corr_tb_pkg;
       for (int edges_left = 1; edges_left <= 2; edges_left++) begin
         reg_write(ADDR_ENABLE, 32'hC3);
         pulse_reset(1'b1, 1'b1, reset_min_ns);
-        request_before_open(edges_left, 0, ADDR_ENABLE, ENABLE_RESET);
+        request_before_open(edges_left, COMPUTE_OPEN_EDGE, ADDR_ENABLE, ENABLE_RESET);
         reg_write(ADDR_ENABLE, 32'hC4);
         pulse_reset_before_cfg_edge(1'b1);
-        request_before_open(edges_left, PORT_OPEN_EDGE + 1, ADDR_ENABLE, ENABLE_RESET);
+        request_before_open(edges_left, COMPUTE_OPEN_EDGE, ADDR_ENABLE, ENABLE_RESET);
       end
       end_group();
 
@@ -2385,6 +2462,291 @@ package corr_tb_pkg;
     endtask
 
     // ----------------------------------------------------------------
+    // Run: rst_n at every offset within an access
+    // ----------------------------------------------------------------
+
+    localparam int OFFSET_STEPS = 61;
+
+    int interrupted_accesses      = 0;
+    int acknowledged_before_reset = 0;
+
+    // The request goes up half a cfg_clk cycle before the edge that takes it
+    // with the port open, and rst_n falls offset_ns after that edge. The
+    // access is acknowledged before the compute domain enters reset exactly
+    // when its acknowledge edge comes before cfg_clk edge PORT_CLOSE_EDGE
+    // after the fall.
+    task interrupt_access(bit write, bit [5:0] address, bit [31:0] data, real offset_ns, real length_ns,
+                          output bit [31:0] value, output bit acked_before);
+      real   take_time;
+      real   ack_edge_time;
+      real   fall_time;
+      bit    expected_before;
+      bit    done;
+      int    acks_before;
+      string what;
+
+      what = $sformatf("%s %s with rst_n falling %0.1f ns from the edge that takes it",
+                       write ? "write to" : "read of", register_name(address), offset_ns);
+      @(posedge drive.cfg_clk);
+      acks_before = ack_count;
+      fork
+        begin
+          repeat (2) @(negedge drive.cfg_clk);
+          reg_access(write, address, data, value, done);
+        end
+        begin
+          @(negedge drive.cfg_clk);
+          take_time = $realtime + 2.5 * cfg_period;
+          #(2.5 * cfg_period + offset_ns);
+          fall_time   = $realtime;
+          drive.rst_n = 1'b0;
+          #(length_ns);
+          drive.rst_n = 1'b1;
+        end
+      join
+      interrupted_accesses++;
+      check(request_rise_time > take_time - cfg_period / 2.0 - 0.001 && request_rise_time < take_time,
+            $sformatf("testbench: request of the %s raised at %0.3f ns", what, request_rise_time));
+
+      ack_edge_time   = take_time + real'(ACK_AFTER_TAKEN) * cfg_period;
+      expected_before = fall_time > ack_edge_time ||
+                        $ceil((ack_edge_time - fall_time) / cfg_period) < real'(PORT_CLOSE_EDGE);
+      acked_before    = done && ack_rise_time < compute_reset_time;
+      if (acked_before)
+        acknowledged_before_reset++;
+      check(done, $sformatf("%s was not acknowledged", what));
+      if (expected_before)
+        check(acked_before, $sformatf("%s was acknowledged after the compute domain entered reset", what));
+      else
+        check(!acked_before, $sformatf("%s was acknowledged before the compute domain entered reset", what));
+
+      // A repeated acknowledge would come within ACK_AFTER_TAKEN edges of the open edge
+      while (!access_open())
+        @(posedge drive.cfg_clk);
+      repeat (ACK_AFTER_TAKEN + 1)
+        @(posedge drive.cfg_clk);
+      check(ack_count == acks_before + 1,
+            $sformatf("%s was acknowledged %0d times", what, ack_count - acks_before));
+    endtask
+
+    // Slot counter less the clk edge number from the last release, from one captured tag
+    task measure_restart(output int unsigned restart, output bit captured);
+      bit [31:0]   delta;
+      int          lane;
+      int unsigned slot;
+      longint      tag_number;
+
+      reg_write(ADDR_CTRL, CTRL_CAPTURE);
+      lane              = random_between(0, 7);
+      script_late[lane] = random_between(0, 3);
+      script_bin[lane]  = random_between(0, 3);
+      run_script(8'(1 << lane));
+      tag_number = script_edge - compute_first_edge + 1;
+      slot       = tag_log[$].tag.slot;
+      wait_edges(8);
+      reg_read(ADDR_TAG_DELTA, delta);
+      captured = delta[31];
+      restart  = slot_number(longint'(slot) - longint'(delta[23:0]) - tag_number);
+    endtask
+
+    // A start performed after the reset acts at clk edge FIRST_START_EDGE. A
+    // tag captured after the frame's slots ties the slot counter to it.
+    task interrupt_start(real offset_ns, real length_ns);
+      frame_model  frame;
+      bit [31:0]   value;
+      bit [31:0]   status;
+      bit [31:0]   s0;
+      bit [31:0]   delta;
+      bit          acked_before;
+      int          lane;
+      int          slack;
+      int unsigned captured_slot;
+      longint      tag_number;
+      longint      start_number;
+
+      prune_log(edge_count);
+      readouts_expected++;
+      interrupt_access(1'b1, ADDR_CTRL, CTRL_START, offset_ns, length_ns, value, acked_before);
+      if (acked_before) begin
+        check_clear_ended();
+        read_status(status);
+        check(status == 0, $sformatf("STATUS 0x%08h after a start acknowledged before rst_n acted", status));
+        return;
+      end
+
+      readouts_expected++;
+      reg_write(ADDR_CTRL, CTRL_CAPTURE);
+      lane              = random_between(0, 7);
+      script_late[lane] = random_between(0, 3);
+      script_bin[lane]  = random_between(0, 3);
+      while (rst_high_edges <= FIRST_START_EDGE + int'(registers.frame_len) + MAX_LATENESS)
+        @(posedge drive.clk);
+      run_script(8'(1 << lane));
+      tag_number    = script_edge - compute_first_edge + 1;
+      captured_slot = tag_log[$].tag.slot;
+      wait_edges(8);
+      reg_read(ADDR_FRAME_S0, s0);
+      reg_read(ADDR_TAG_DELTA, delta);
+      check(delta[31] == 1'b1, $sformatf("TAG_DELTA 0x%08h, the capture after the start took no tag", delta));
+
+      start_number = tag_number + signed_slot(longint'(s0[23:0]) - 1 - longint'(captured_slot) + longint'(delta[23:0]));
+      slack        = compute_release_exact ? 0 : 1;
+      check(start_number >= FIRST_START_EDGE - slack && start_number <= FIRST_START_EDGE + slack,
+            $sformatf("start with rst_n falling %0.1f ns from the edge that takes it acted at edge %0d after rst_n rose, expected %0d",
+                      offset_ns, start_number, FIRST_START_EDGE));
+      frame = new(s0[23:0], registers, compute_first_edge + start_number - 1);
+      compare_readout(frame, readout_timeout(frame.length));
+      check_after_frame(frame);
+    endtask
+
+    task interrupt_capture(real offset_ns, real length_ns);
+      bit [31:0] value;
+      bit [31:0] status;
+      bit [31:0] delta;
+      bit        acked_before;
+      int        lane;
+
+      interrupt_access(1'b1, ADDR_CTRL, CTRL_CAPTURE, offset_ns, length_ns, value, acked_before);
+      read_status(status);
+      check(status[31:16] == 0 && status[3] == 1'b0 && status[4] == !acked_before,
+            $sformatf("STATUS 0x%08h after a capture with rst_n falling %0.1f ns from the edge that takes it",
+                      status, offset_ns));
+
+      lane              = random_between(0, 7);
+      script_late[lane] = random_between(-2, 5);
+      script_bin[lane]  = random_between(0, 3);
+      run_script(8'(1 << lane));
+      wait_edges(8);
+      reg_read(ADDR_TAG_DELTA, delta);
+      if (acked_before)
+        check(delta == 0, $sformatf("TAG_DELTA 0x%08h after a capture armed before rst_n acted", delta));
+      else
+        check(delta[31] == 1'b1 && delta[30:24] == 0,
+              $sformatf("TAG_DELTA 0x%08h, the capture performed after rst_n took no tag", delta));
+    endtask
+
+    // The slot counter restarts from the reference value unless the
+    // adjustment is performed after the reset
+    task interrupt_adjust(real offset_ns, real length_ns, int unsigned reference);
+      bit [31:0]   value;
+      bit          acked_before;
+      bit          captured;
+      int unsigned adjust;
+      int unsigned restart;
+      int          moved;
+      int          slack;
+
+      adjust = random_between(16, (1 << SLOT_BITS) - 17);
+      interrupt_access(1'b1, ADDR_SLOT_ADJUST, adjust, offset_ns, length_ns, value, acked_before);
+      measure_restart(restart, captured);
+      moved = signed_slot(longint'(restart) - longint'(reference));
+      slack = compute_release_exact ? 0 : 1;
+      check(captured, "capture after the reset took no tag");
+      if (acked_before)
+        check(moved >= -slack && moved <= slack,
+              $sformatf("SLOT_ADJUST of 0x%06h acknowledged before rst_n acted moved the slot counter by %0d",
+                        adjust, moved));
+      else
+        check(signed_slot(longint'(moved) - longint'(adjust)) >= -slack && signed_slot(longint'(moved) - longint'(adjust)) <= slack,
+              $sformatf("SLOT_ADJUST of 0x%06h with rst_n falling %0.1f ns from the edge that takes it moved the slot counter by 0x%06h",
+                        adjust, offset_ns, slot_number(moved)));
+    endtask
+
+    // The register is given a value that rst_n changes before each read
+    task interrupt_read(bit [5:0] address, real offset_ns, real length_ns);
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] value;
+      bit        acked_before;
+      int        lane;
+
+      new_value = 0;
+      case (address)
+        ADDR_STATUS: begin
+          while (rst_high_edges <= CLEAR_LAST_EDGE)
+            @(posedge drive.clk);
+          reg_write(ADDR_CTRL, CTRL_CAPTURE);
+          new_value = PHASE_CLEAR;
+        end
+        ADDR_FRAME_S0: begin
+          while (rst_high_edges <= CLEAR_LAST_EDGE)
+            @(posedge drive.clk);
+          readouts_expected++;
+          reg_write(ADDR_CTRL, CTRL_START);
+        end
+        ADDR_TAG_DELTA: begin
+          lane              = random_between(0, 7);
+          script_late[lane] = random_between(-2, 5);
+          script_bin[lane]  = random_between(0, 3);
+          reg_write(ADDR_CTRL, CTRL_CAPTURE);
+          run_script(8'(1 << lane));
+          wait_edges(8);
+        end
+        default: begin
+          lane = address - ADDR_DROP;
+          repeat (random_between(1, 3)) begin
+            script_late[lane] = random_between(-5, 8);
+            script_bin[lane]  = random_between(0, 3);
+            run_script(8'(1 << lane));
+          end
+          wait_edges(4);
+        end
+      endcase
+      reg_read(address, old_value);
+      check(old_value != new_value, $sformatf("testbench: %s reads 0x%08h before rst_n", register_name(address), old_value));
+
+      interrupt_access(1'b0, address, 0, offset_ns, length_ns, value, acked_before);
+      check(value == (acked_before ? old_value : new_value),
+            $sformatf("read of %s with rst_n falling %0.1f ns from the edge that takes it gives 0x%08h, expected 0x%08h",
+                      register_name(address), offset_ns, value, acked_before ? old_value : new_value));
+    endtask
+
+    task test_reset_access();
+      string       names [7] = '{"a start", "a capture", "a slot adjustment", "a read of STATUS",
+                                 "a read of DROP_c", "a read of FRAME_S0", "a read of TAG_DELTA"};
+      int unsigned reference;
+      bit          captured;
+      real         phase;
+      real         offset_ns;
+      real         length_ns;
+
+      power_up(1'b0);
+      ready_mode = READY_HIGH;
+      traffic    = TRAFFIC_QUIET;
+
+      begin_group("slot counter after rst_n");
+      pulse_reset(1'b1, 1'b0, reset_min_ns);
+      measure_restart(reference, captured);
+      check(compute_release_exact, "rst_n release inside the window of a clock edge");
+      check(captured, "capture after rst_n took no tag");
+      end_group();
+      reg_write(ADDR_FRAME_LEN, 8);
+
+      // Offsets 1 ns apart and clear of cfg_clk edges, from a fall that closes
+      // the port before the request is taken to one after the acknowledge
+      phase = real'(random_between(200, 800)) / 1000.0;
+      for (int access = 0; access < 7; access++) begin
+        begin_group($sformatf("rst_n at each of %0d offsets in %s", OFFSET_STEPS, names[access]));
+        for (int step = 0; step < OFFSET_STEPS; step++) begin
+          offset_ns = -25.0 + phase + real'(step);
+          length_ns = (step % 4 == 3) ? reset_min_ns + 10.0 * real'(random_between(1, 12)) : reset_min_ns;
+          case (access)
+            0:       interrupt_start(offset_ns, length_ns);
+            1:       interrupt_capture(offset_ns, length_ns);
+            2:       interrupt_adjust(offset_ns, length_ns, reference);
+            3:       interrupt_read(ADDR_STATUS, offset_ns, length_ns);
+            4:       interrupt_read(ADDR_DROP + 6'(random_between(0, 7)), offset_ns, length_ns);
+            5:       interrupt_read(ADDR_FRAME_S0, offset_ns, length_ns);
+            default: interrupt_read(ADDR_TAG_DELTA, offset_ns, length_ns);
+          endcase
+        end
+        end_group();
+      end
+      $display("%0d accesses interrupted by rst_n, %0d of them acknowledged before the compute domain entered reset",
+               interrupted_accesses, acknowledged_before_reset);
+    endtask
+
+    // ----------------------------------------------------------------
     // Run selection
     // ----------------------------------------------------------------
 
@@ -2392,7 +2754,6 @@ package corr_tb_pkg;
       fork
         watch_clk();
         watch_cfg_clk();
-        watch_cfg_toggles();
         watch_ack();
         watch_resets();
         watch_config_reset();
@@ -2411,6 +2772,7 @@ package corr_tb_pkg;
         "resets":       test_resets();
         "reset_sweep":  test_reset_sweep();
         "release":      test_release();
+        "reset_access": test_reset_access();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       $display("register ack latency at most %0.1f cfg_clk cycles", ack_cycles_max);

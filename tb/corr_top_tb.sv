@@ -57,6 +57,8 @@ module corr_top_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 0.943;
+    if (!$value$plusargs("limit_ns=%f", run_limit_ns))
+      run_limit_ns = 150000.0;
     void'($urandom(seed));
 
     // cfg_clk starts at a seed-dependent phase that is no multiple of the clk period
