@@ -2,7 +2,7 @@
 Function: bench, coverage and mutants
 =====================================
 
-The ten bench runs, coverage and mutants were run by sign-off on both levels
+The bench runs, coverage and mutants were run by sign-off on both levels
 with the RTL at D = 18 (``signoff run signoff/corr_top.toml --only
 lock,design,bench,coverage,mutants`` and the same for ``corr_tile``, whose
 bench is the top's with the tile at ``dut.g_tile[0].u_tile``).
@@ -93,6 +93,57 @@ bench      15 of 15 items                          13 of 13 items
 coverage   3 of 3 items                            3 of 3 items, 100% lines and branches
 mutants    30 of 30 and 19 of 20, survivor 94      30 of 30 and 19 of 20, survivor 107
            (``u_reg_file.request_new``), 485 s     (``write_pointer <= '0``), 215 s
+=========  ======================================  ======================================
+
+The survivors are those of section 2.
+
+4 Register accesses cut by rst_n
+================================
+
+The register port now closes before the compute domain enters reset
+(interface specification, section 7.1). Run ``reset_access`` lets ``rst_n``
+fall at 61 offsets 1 ns apart, from before the request is taken to after
+``reg_ack`` rises, around each of 427 accesses: ``CTRL.START``,
+``CTRL.CAPTURE``, ``SLOT_ADJUST`` and reads of ``STATUS``, ``DROP_c``,
+``FRAME_S0`` and ``TAG_DELTA``. The pulses are 40 ns, and every fourth one is
+50 to 160 ns. Each access must be acknowledged once and never while the
+compute domain is in reset. One acknowledged before the domain entered reset
+must not be repeated. Any other must be performed after the port opens: a
+start acts at clk edge 132 and its frame is read out, a capture takes the
+next tag, an adjustment moves the slot counter by its value, and a read
+returns the value after the reset. The monitor of acknowledges in reset now
+runs from the clk edge at which the domain is in reset until the port opens,
+for every pulse length, and run ``reset_sweep`` interrupts starts, captures
+and reads as well as an ``ENABLE`` write.
+
+On the RTL of the parent commit of the change, with the new bench, five runs
+failed (``offsets``, ``resets``, ``release``, ``reset_sweep``,
+``reset_access``). The monitor fired 17 times in ``reset_access`` and twice
+in ``reset_sweep``, reads returned the value from before the reset, and
+starts, a capture and adjustments were lost. Two of the lines, folded
+here, were as follows. The second is a lost adjustment. Since the old RTL's
+reset latency differs from the new figures, every adjustment in that run is
+also off by a few slots::
+
+    MISMATCH rst_n at each of 61 offsets in a read of STATUS: read of STATUS with rst_n falling 8.7 ns
+      from the edge that takes it gives 0x00000010, expected 0x00000005
+    MISMATCH rst_n at each of 61 offsets in a slot adjustment: SLOT_ADJUST of 0x4f9e18 with rst_n falling
+      8.7 ns from the edge that takes it moved the slot counter by 0xfffff7
+
+Two faults put into a scratch copy at the block's ports were caught as well:
+a block that sees ``rst_n`` one ``cfg_clk`` cycle early, and one that
+repeats an access acknowledged before the reset.
+
+The CI run of commit ``3da0f31`` (``make ci THREADS=8``, 1,025 s) gave the
+results of the following table for the twelve top runs.
+
+=========  ======================================  ======================================
+check      corr_top                                corr_tile
+=========  ======================================  ======================================
+bench      16 of 16 items, 36 s                    13 of 13 items, 30 s
+coverage   99.6% of lines, 99.0% of branches       100% of lines and branches
+mutants    30 of 30 and 19 of 20, survivor 94      30 of 30 and 19 of 20, survivor 107
+           (``u_reg_file.request_new``), 354 s     (``write_pointer <= '0``), 107 s
 =========  ======================================  ======================================
 
 The survivors are those of section 2.
