@@ -13,6 +13,13 @@ SIGNOFF_OUT := build/signoff
 # RECORD=1 writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
+# A release compares its figures with the record, so signoff refuses to
+# write the record in the same run. The combination is stopped here,
+# before hours of layout, rather than at the first sign-off.
+ifeq ($(RELEASE)$(RECORD),11)
+$(error RELEASE=1 and RECORD=1 cannot be combined: record in a run of its own, commit runs/signoff.csv, then run the release)
+endif
+
 # The tile's sign-off runs beside the top's flow, on the cores that the
 # flow leaves free.
 SIGNOFF_TILE_THREADS ?= 6
