@@ -164,8 +164,12 @@ package corr_tb_pkg;
     // rst_n as the compute domain takes it, from cfg_clk edge SAMPLED_EDGE
     // after each change. rst_low_edges and rst_high_edges count clk edges
     // from there, compute_port_edges counts cfg_clk edges from the rise.
+    // At power-up rst_n falls at time 0, and until it is first taken the
+    // domain keeps its start state, so neither count runs before that.
     bit  sampled_rst_n        = 1'b0;
     bit  sampled_previous     = 1'b0;
+    bit  sampled_known        = 1'b0;
+    bit  known_previous       = 1'b0;
     real sampled_change_time  = 0.0;
     real compute_reset_time   = 0.0;
 
@@ -565,6 +569,7 @@ package corr_tb_pkg;
 
     task watch_clk();
       bit compute_rst_n;
+      bit compute_known;
       forever begin
         @(posedge drive.clk);
         edge_count++;
@@ -572,7 +577,11 @@ package corr_tb_pkg;
 
         // A clk edge at the instant of the sampled change does not see it
         compute_rst_n = ($realtime > sampled_change_time) ? sampled_rst_n : sampled_previous;
-        if (compute_rst_n) begin
+        compute_known = ($realtime > sampled_change_time) ? sampled_known : known_previous;
+        if (!compute_known) begin
+          rst_low_edges  = 0;
+          rst_high_edges = 0;
+        end else if (compute_rst_n) begin
           rst_low_edges = 0;
           if (rst_high_edges < 1000000)
             rst_high_edges++;
@@ -649,7 +658,9 @@ package corr_tb_pkg;
         end
         if (rst_low_cfg_edges == SAMPLED_EDGE || compute_port_edges == SAMPLED_EDGE) begin
           sampled_previous    = sampled_rst_n;
+          known_previous      = sampled_known;
           sampled_rst_n       = drive.rst_n;
+          sampled_known       = 1'b1;
           sampled_change_time = $realtime;
         end
         if (compute_port_edges == COMPUTE_OPEN_EDGE) begin
