@@ -6,9 +6,10 @@ Algieba-CORR integration notes
 ``corr_tile`` instances in two rows of four and sixteen ``fakeregfile_64x64``
 SRAMs, and it runs at 943 ps on ``clk``, with the register port on
 ``cfg_clk`` at 10 ns. These notes give what the chip needs to place, power,
-clock and time the block. Run numbers are those of the run table. Run 18 is
-the clean sign-off run of both levels (commit 1d7f31f), whose flow stages
-rebuilt the layouts of tile run 9 and top run 16.
+clock and time the block. Run numbers are those of the run table. Run 22 is
+a clean build of both levels at commit 3da0f31, signed off at both levels
+on that build. Its tile layout is identical to that of tile run 9, whose
+figures are given for the tile, and the top figures are those of run 22.
 
 1 Outline and pins
 ==================
@@ -27,8 +28,8 @@ core         x from 2.16 to 520.02 um, y from 2.16 to 258.93 um
 tiles        8 x ``corr_tile``, 87.21 um square, north row R0, south row MX
 SRAMs        16 x ``fakeregfile_64x64``, two over each tile, in a north and a
              south strip
-utilization  52.04% after routing (top run 16)
-cells        29,702 at the top, 265,846 with the tiles (runs 9 and 16)
+utilization  52.07% after routing (run 22)
+cells        30,102 at the top, 266,246 with the tiles (runs 9 and 22)
 ===========  ================================================================
 
 1.2 Pin map
@@ -94,7 +95,8 @@ group            bits  x (um)
 ========
 
 Sign-off holds the signal and clock nets of the top to M7 and below and the
-supply to M9, and its routing check passed on top run 16. The layers are used
+supply to M9, and its routing check passed in the top sign-off of run 22.
+The layers are used
 as given in the following table.
 
 ======  ==============================================  ==================
@@ -134,8 +136,8 @@ M9     vertical    x = 5.16 + 6k, to 515.16      x = 8.16 + 6k, to 518.16
 M8     horizontal  y = 5.16 + 6k                 y = 8.16 + 6k
 =====  ==========  ============================  ============================
 
-The M9 centres agree with the feed points that the floorplan of top run 16
-wrote. In the final DEF of run 18, M8 holds 43 VSS straps from y = 5.16 to
+The M9 centres agree with the feed points that the floorplan of run 22
+wrote. In the final DEF of run 22, M8 holds 43 VSS straps from y = 5.16 to
 257.16 um and 42 VDD straps from y = 8.16 to 254.16 um, so the northmost
 strap is VSS at y = 257.16 um.
 
@@ -175,13 +177,13 @@ check are given in the following table.
 level  limit  VDD    VSS    run
 =====  =====  =====  =====  ============
 tile   0.4%   0.31%  0.29%  tile run 9
-top    1.6%   1.40%  1.38%  top run 16
-block  2.0%   1.71%  1.67%  runs 9 and 16
+top    1.6%   1.40%  1.38%  run 22
+block  2.0%   1.71%  1.67%  runs 9 and 22
 =====  =====  =====  =====  ============
 
-The top's figure was judged with each SRAM at 8.33 mW (section 10). Run 18
-repeated both checks on a clean build and gave the same figures: tile 0.306%
-on VDD and 0.293% on VSS, top 1.399% and 1.376%.
+The top's figure was judged with each SRAM at 8.33 mW (section 10). In run
+22 the tile's check gave 0.306% on VDD and 0.293% on VSS, the same as tile
+run 9, and the top's gave 1.400% and 1.383%.
 
 3.4 Power
 ---------
@@ -193,10 +195,11 @@ the following table.
 level                             power    run
 ================================  =======  ==========
 tile                              8.40 mW  tile run 9
-top, with tiles and SRAMs         211 mW   top run 16
+top, with tiles and SRAMs         211 mW   run 22
 ================================  =======  ==========
 
-The top's figure takes each tile at 8.40 mW and each SRAM at 8.33 mW.
+The top's figure takes each tile at 8.39 mW, the figure of the tile's own
+sign-off in run 22, and each SRAM at 8.33 mW.
 
 4 Clocks
 ========
@@ -222,21 +225,22 @@ report, ``build/LEVEL/reports/handoff_sdc_MODE_CORNER.txt``, gives it with
 the early and late arrivals.
 
 The figures of ``corr_top`` are given in the following table, from the
-hand-off SDC files of mode ``func`` written on run 20's final top database
-(``make handoff``'s writing stage alone, at commit ``fcfad6c``). They equal
-sign-off's mean arrivals of run 18, whose layout is the same, to 0.1 ps.
+hand-off SDC files of mode ``func`` that ``make handoff`` wrote on run 22's
+final top database. They equal sign-off's mean arrivals in the top sign-off
+of run 22 to 0.1 ps.
 
 ===========  ==========  ==========  ==========  ==========  ==========
 clock        SS          TT          FF          SS early    SS late
 ===========  ==========  ==========  ==========  ==========  ==========
-``clk``      447.9 ps    345.7 ps    287.2 ps    413.5 ps    482.3 ps
-``cfg_clk``  113.5 ps    83.0 ps     65.9 ps     104.8 ps    122.3 ps
+``clk``      445.4 ps    342.9 ps    284.6 ps    408.8 ps    482.0 ps
+``cfg_clk``  114.3 ps    83.5 ps     66.3 ps     105.5 ps    123.2 ps
 ===========  ==========  ==========  ==========  ==========  ==========
 
-The reference registers at SS are ``g_tile[4].u_bank.address_1[1]`` for
-``clk`` and ``u_reg_port.reg_rdata[29]`` for ``cfg_clk``. At TT and FF they
+The reference registers at SS are
+``g_tile[0].u_bank.g_half[1].stored_data[41]`` for ``clk`` and
+``u_reg_port.reg_rdata[21]`` for ``cfg_clk``. At TT and FF they
 are other flip-flops, which the header of each file names. The tile's
-figures, from its hand-off SDC on the tile of run 20, are 185.2 ps at SS,
+figures, from its hand-off SDC on the tile of run 22, are 185.2 ps at SS,
 135.7 ps at TT and 108.2 ps at FF for ``clk``, equal to sign-off's mean of
 the same run to 0.1 ps.
 
@@ -251,35 +255,36 @@ The flat clock report (``make clock-report``) holds the clock trees to the
 specification's limits of 595 ps insertion delay and 100 ps skew. It gives
 the late arrival at every flip-flop of the top and the tiles and at the SRAM
 clock pins, counted from the clock edge at the driving buffer, as in the
-following table (top run 16 with tile run 9, and the same in run 18). The
+following table (run 22). The
 earliest arrival is the latest less the spread. At SS it is that of the SRAM
 clock pins.
 
 =========  ==========  ==========  ==========  ==========
 figure     SS          TT          FF          limit
 =========  ==========  ==========  ==========  ==========
-latest     515.6 ps    406.3 ps    345.1 ps    595 ps
-earliest   434.4 ps    340.6 ps    279.1 ps    -
-spread     81.2 ps     65.7 ps     66.0 ps     100 ps
+latest     511.5 ps    398.9 ps    343.5 ps    595 ps
+earliest   427.9 ps    330.5 ps    270.7 ps    -
+spread     83.6 ps     68.4 ps     72.9 ps     100 ps
 =========  ==========  ==========  ==========  ==========
 
-``cfg_clk`` reaches only the 72 flip-flops of the register port, and the
-report gives its late arrivals as 120.2 to 123.8 ps at SS, 87.3 to 90.7 ps
-at TT and 68.8 to 72.4 ps at FF (run 18).
+``cfg_clk`` reaches only the 74 flip-flops of scan chain 8 (section 8), and
+the report gives its late arrivals as 121.3 to 125.3 ps at SS, 87.9 to
+91.7 ps at TT and 69.2 to 73.3 ps at FF (run 22).
 
 These late arrivals carry the late derate and the late slews on every cell
 and net of the tree, so they lie above the midway arrivals of section 4.1 by
-half the difference between late and early. The hand-off's writing session
-on run 20's top gave the ``cfg_clk`` arrivals of the following table over
-its 72 flip-flops. The late range is the clock report's, and the mean of
-the midway arrivals is sign-off's mean, 7 to 10 ps below that range.
+half the difference between late and early. The ``cfg_clk`` arrivals of
+run 22 over its 74 flip-flops are given in the following table. The late
+range is the clock report's, and the early range is that of the hand-off's
+writing session on run 22's top. The mean of the midway arrivals is
+sign-off's mean, 3 to 11 ps below the late range.
 
 =======  ================  ================  ==================
 corner   late              early             mean of midway
 =======  ================  ================  ==================
-SS       120.2 to 123.8    103.1 to 106.0    113.5
-TT       87.3 to 90.7      75.3 to 78.1      83.0
-FF       68.8 to 72.4      59.6 to 62.5      65.9
+SS       121.3 to 125.3    104.0 to 107.4    114.3
+TT       87.9 to 91.7      75.8 to 78.9      83.6
+FF       69.2 to 73.3      59.9 to 63.2      66.3
 =======  ================  ================  ==================
 
 The clock report's
@@ -293,7 +298,7 @@ The port budgets count from the clock arrival at the reference register of
 section 4.1, not from the clock pin. Each hand-off SDC names that register
 with ``-reference_pin``. Sign-off's clocks check held each register on a
 port path within 5% of its clock's period of the mean arrival, at all three
-corners (top run 16). The budgets therefore hold as stated when the chip's
+corners (top sign-off of run 22). The budgets therefore hold as stated when the chip's
 registers on these paths are clocked with the arrival of section 4.1.
 
 Each input was timed with a ``BUFx2_ASAP7_75t_L`` driving it and each output
@@ -326,9 +331,9 @@ Mode ``shift`` runs both clocks at 10 ns and holds ``scan_en`` at 1. The
 tag, readout and register ports keep the budgets of mode ``func``, and each
 scan port takes 0 to 5 ns on its chain's clock.
 
-Top run 16 met these budgets with setup +43.6 ps at SS and hold +2.7 ps at FF
-in the flow's extracted timing, and sign-off's slack check passed in both
-modes at SS and FF.
+Run 22 met these budgets. In mode ``func`` its top sign-off gave a worst
+setup slack of +39.5 ps at SS and worst hold slacks of +7.6 ps at SS and
++8.5 ps at FF, and the slack check passed in both modes at SS and FF.
 
 6 Resets
 ========
@@ -392,22 +397,22 @@ before the start.
 
 Scan is full. Every flip-flop of the block is on one of nine chains, and each
 chain stays within one clock domain. The chains are given in the following
-table, with the lengths that the scan shift simulation of top run 16
+table, with the lengths that the scan shift simulation of run 22
 reported.
 
 ======  =================  =========  ==================================  ==============
 chain   ports              clock      contents                            length
 ======  =================  =========  ==================================  ==============
-0 to 7  ``scan_in[r]``,    clk        about 725 top flip-flops, then the  4,153 to 4,159
+0 to 7  ``scan_in[r]``,    clk        about 725 top flip-flops, then the  4,154 to 4,158
         ``scan_out[r]``               two chains of tile ``g_tile[r]``
-8       ``scan_in[8]``,    cfg_clk    the 72 ``cfg_clk`` flip-flops       72
+8       ``scan_in[8]``,    cfg_clk    the 74 ``cfg_clk`` flip-flops       74
         ``scan_out[8]``
-all     -                  -          scan flip-flops, with no other      33,326
+all     -                  -          scan flip-flops, with no other      33,328
                                       flip-flop or latch
 ======  =================  =========  ==================================  ==============
 
 Each tile holds two chains of 1,715 flip-flops (tile run 9). The scan shift
-simulation of run 18 measured each chain's length and the polarity at its
+simulation of run 22 measured each chain's length and the polarity at its
 ``scan_out``, as the following table gives. A chain is inverted when the
 bit shifted out is the complement of the bit shifted in, since ASAP7's scan
 flip-flop has only an inverted output. The tester must expect the values
@@ -416,15 +421,15 @@ so.
 =====  ======  =========
 chain  length  scan_out
 =====  ======  =========
-0      4,159   inverted
-1      4,157   inverted
+0      4,157   inverted
+1      4,158   in phase
 2      4,157   inverted
-3      4,153   inverted
+3      4,154   in phase
 4      4,157   inverted
 5      4,157   inverted
 6      4,157   inverted
 7      4,157   inverted
-8      72      in phase
+8      74      in phase
 =====  ======  =========
 
 ``scan_en`` is one pin for all chains and drives the test enable of each
@@ -432,7 +437,7 @@ clock gate. Mode ``shift`` holds it at 1 and shifts both clocks at 100 MHz.
 No path from ``scan_en`` is timed in either mode, so it should change only
 while both clocks are stopped. The shift simulation flushed a pattern
 through all nine chains of the final top netlist with the routed tile
-netlist and passed (top run 16).
+netlist and passed (run 22).
 
 9 Hand-off views
 ================
@@ -511,14 +516,14 @@ fast     FF           0.77 V, 0 C      hold
 The SRAM has a typical Liberty view only (0.70 V, 25 C), which serves all
 corners. Its delays carry a 10% derate in place of the 5% of the other cells.
 Each top timing figure that includes SRAM arcs is therefore an estimate, and
-so are all three Liberty views of ``corr_top``. Flat timing of top run 16
-gave setup +30.3 ps at SS and hold +2.7 ps at FF in mode ``func`` on that
+so are all three Liberty views of ``corr_top``. Flat timing of run 22
+gave setup +31.2 ps at SS and hold +8.5 ps at FF in mode ``func`` on that
 basis.
 
 The platform has no layout for the SRAM. The top GDS holds each SRAM as an
 empty cell named ``fakeregfile_64x64``, with the tile's layout merged in. The
-chip must provide the SRAM's layout. Sign-off's DRC and LVS of top run 16
-passed with the empty cells, and its DRC covered 287 of the die's 1,431
+chip must provide the SRAM's layout. The DRC and LVS checks of the top
+sign-off of run 22 passed with the empty cells, and its DRC covered 287 of the die's 1,431
 windows, as sign-off draws them.
 
 Sign-off judges the IR drop with each SRAM at 8.33 mW. It adds the 2.5 mW of

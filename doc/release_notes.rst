@@ -24,13 +24,14 @@ commit that the run was made at.
 release  commit          release run at  run     date
 =======  ==============  ==============  ======  ================
 1.0      ``4789116``     ``c5aef52``     run 19  24 December 2026
-1.0.1    not released    ``2080893``     run 20  -
+1.0.1    not released    -               -       -
 =======  ==============  ==============  ======  ================
 
-Release 1.0.1 is prepared but not released. Its release run, run 20, had
-signed off the tile and routed the top when these notes were last written
-(section 2.2). The hand-off code changed after ``2080893``, so release
-1.0.1 needs a release run at a later commit.
+Release 1.0.1 is prepared but not released. Run 20 stopped with its
+session, and run 22, which built the new top at commit ``3da0f31``, made
+its sign-off in separate runs on its build (section 2.2). Its release run
+must be one ``make signoff THREADS=8 RELEASE=1`` from a clean checkout of
+commit ``72c820a`` or later.
 
 2 Release 1.0.1
 ===============
@@ -38,18 +39,37 @@ signed off the tile and routed the top when these notes were last written
 2.1 Changes
 -----------
 
-Release 1.0.1 corrects the hand-off views and the documents of release 1.0.
-Its layout is to be that of release 1.0, since no RTL, floorplan or flow
-stage changed. Run 20 rebuilt the tile's final DEF with the sha256
+Release 1.0.1 mends the register port's behaviour at ``rst_n`` and
+corrects the hand-off views and the documents of release 1.0. The tile is
+unchanged: run 22 rebuilt its final DEF with the sha256
 ``ae0848202a9edea44cc9043418c5dfa519e8946d4ad8399ec19d61dba0e9a848``, the
-same as a rebuild of release 1.0's commit on this machine (run 21) and on
-another machine of the same kind. Its top's final DEF has the sha256
-``b3e72c7d29385464772786b23447c26ace74bde2407398f05607bfc9f85eac47``, which
-no other build can be compared with, since run 21 stopped before the top
-and release 1.0's run recorded no hash.
+same as runs 20 and 21 and a rebuild on another machine of the same kind.
+The top was laid out again, and its final DEF in run 22 has the sha256
+``7c4690a862deab71810bc878dc7a7a60bd37697f627a04c5e7173040edc331c6``.
 
 The changes against release 1.0 are the following.
 
+* In release 1.0 an access performed just before ``rst_n`` took effect
+  could be acknowledged after the compute domain had entered reset, and the
+  reset wiped its START, capture arm, slot adjustment or read value.
+  ``rst_n`` is now sampled on ``cfg_clk`` first. The register port closes
+  from ``cfg_clk`` edge 3 after the fall, and the compute domain is in reset
+  from ``clk`` edge 4 after ``cfg_clk`` edge 2, so no acknowledge rises in
+  reset. An access not acknowledged by then is performed after the reset
+  and acknowledged once. The port opens at ``cfg_clk`` edge 5 after
+  ``rst_n`` rises, against edge 3 or 4 in release 1.0, and ``clk`` edges
+  after a release are counted from ``cfg_clk`` edge 2 (interface
+  specification, section 7.1). The bench checks these figures exactly, and
+  its run ``reset_access`` lets ``rst_n`` fall at 61 offsets around each of
+  427 accesses.
+* The interface specification and integration notes give the corrected
+  words of their sections on ``reg_ack``'s fall, read sampling, the edge
+  after the last readout beat, ``TAG_DELTA`` after a new capture, drop
+  counting, ``dma_valid`` between beats, the clock periods, ``SLOT_ADJUST``
+  at a held start, an access cut by ``cfg_rst_n``, and a time-base
+  alignment on the TDC's shortest latency.
+* ``make signoff`` refuses ``RELEASE=1`` with ``RECORD=1``, which signoff
+  cannot run together.
 * The hand-off SDC of each level is written for each mode and corner by
   OpenROAD's ``write_sdc``, from the final database with that corner's SPEF
   and the clock tree built. Each port budget names its reference register's
@@ -73,51 +93,60 @@ The changes against release 1.0 are the following.
   ``build/signoff/stage_hashes.txt``.
 * ``make tile-image-map`` and ``make top-image-map`` draw a map of a routed
   level, in which the macros, the channels, the logic, the pins and the
-  wire density can be told apart. The README shows the map of run 20's top
-  after detailed routing (``runs/corr_top_map.png``), and
-  ``runs/corr_tile_map.png`` is that of the routed tile of run 21, whose
-  database has the sha256 of run 20's.
+  wire density can be told apart. The README shows the map of run 22's
+  final top (``runs/corr_top_map.png``), and ``runs/corr_tile_map.png`` is
+  that of the routed tile of run 21, whose DEF has the sha256 of run 22's.
 * ``scripts/gds_compare.py`` compares two GDS files by their geometry, since
   the write times in a GDS make its sha256 differ between two builds.
 
-2.2 Release run
----------------
+2.2 Runs
+--------
 
-Run 20 is one ``make signoff THREADS=8 RELEASE=1`` from a clean clone of
-commit ``2080893`` with an empty build folder, started at 03:10 UTC on 25
-December 2026. Its state when these notes were written is given in the
-following table.
+Run 20, one ``make signoff THREADS=8 RELEASE=1`` from a clean clone of
+commit ``2080893``, signed off the tile with the layout of release 1.0 and
+stopped with its session after the top's final database
+(``runs/release_run_1_0_1.rst``, sections 1 to 3).
+
+Run 22 is one ``make signoff THREADS=8 RELEASE=1 RECORD=1`` from a clean
+clone of commit ``3da0f31`` with an empty build folder, started at 18:58 UTC
+on 25 December 2026. It built both levels and passed every own check, but
+its sign-off phases stopped at once, since signoff writes no record in a
+release run. The sign-off runs were then made on its build from clean clones
+of later commits whose build inputs equal ``3da0f31``'s: the top's figures
+were recorded in a run of their own (commit ``72c820a``), and the release
+sign-offs at that commit gave the results of the following table.
 
 ==================  ==============================================================
 item                value
 ==================  ==============================================================
-tile flow           8,368 s, detailed routing 7,547 s in seven iterations
+tile flow           3,759 s, detailed routing 3,226 s
+top flow            6,582 s beside the tile's first sign-off
+own checks          2,277 s, every own check passed
 tile verdict        ``SIGNOFF PASS corr_tile: 27 passed; not applicable: lock,
                     frozen, macros, antenna, rebuilt, levels, faults``
-top                 detailed routing 4,960 s in seven iterations (8,260 to 0
-                    violations), routed repair from 07:25 UTC (rerouting from
-                    8,059 violations to 0), final database at 08:51 UTC,
-                    DEF sha256 ``b3e72c7d...eac47``; own checks and sign-off
-                    not reached
-hand-off            not reached
-record              ``runs/release_run_1_0_1.rst``
+top verdict         ``SIGNOFF PASS corr_top: 30 passed; not applicable: lock,
+                    frozen, antenna, faults``
+hand-off            ``HANDOFF PASS 30 files``, release 1.0.1 at ``72c820a``
+record              ``runs/release_run_1_0_1.rst``, section 4
 ==================  ==============================================================
 
-The hand-off code of ``2080893`` would have failed its read check, because
-it looked for sign-off's slack figures under the corner's name (``slow``)
-where sign-off names them by Liberty tag (``SS``). Commit ``090c330`` fixed
-that and made the sessions read the kit's clock gates as sign-off does
-(integration notes, section 9). On run 20's tile with run 20's tile
-sign-off, ``make handoff`` at the later code wrote the six tile SDC files and
-read them back. Each session's worst setup and hold slack equalled
-sign-off's to 0.01 ps, as given in the following table, in ps.
+The hand-off wrote an SDC for each level, mode and corner and read each
+one back alone. Each timing session's worst setup and hold slack equalled
+sign-off's to 0.01 ps, as given in the following table, in ps. The top's
+figures rest on the SRAM's typical-only Liberty and are estimates.
 
-=====  =================  =================  =================
-mode   SS setup, hold     TT setup, hold     FF setup, hold
-=====  =================  =================  =================
-func   +58.30, +29.34     +255.60, +16.88    +360.82, +10.23
-shift  +4803.61, +29.34   +4855.16, +16.88   +4883.66, +10.23
-=====  =================  =================  =================
+=========  =====  =================  =================  =================
+level      mode   SS setup, hold     TT setup, hold     FF setup, hold
+=========  =====  =================  =================  =================
+corr_tile  func   +58.30, +29.34     +255.60, +16.88    +360.82, +10.23
+corr_tile  shift  +4803.61, +29.34   +4855.16, +16.88   +4883.66, +10.23
+corr_top   func   +39.48, +7.59      +158.52, +10.68    +206.11, +8.47
+corr_top   shift  +448.01, +7.59     +569.58, +10.68    +633.64, +8.47
+=========  =====  =================  =================  =================
+
+Since the sign-off and hand-off ran outside the ``make signoff`` run that
+built the layout, run 22 is not a release run, and the hand-off manifest
+names commit ``72c820a``, at which they ran.
 
 3 Release 1.0
 =============
@@ -199,11 +228,10 @@ cells, top and all                 29,702, 265,846     29,702, 265,846     29,70
   clocks no register behind a gate (integration notes, section 9).
 * The three SPEF files of a level are one extraction (the kit has a single
   RC corner), so they are equal.
-* The top's hold margin at FF is thin: +2.7 ps at
-  ``u_broadcast.column_read_tile[3]``. The ECO's hold repair, with a margin
-  of 10 ps, ended with every endpoint at +10 ps or more. The ECO's routing
-  and the final extraction then took the margin of this one endpoint down
-  to +2.7 ps. Every other endpoint has at least +9.2 ps.
+* Release 1.0's top hold margin at FF was +2.7 ps at
+  ``u_broadcast.column_read_tile[3]``, after the routed repair's rerouting
+  and the final extraction. In run 22's top the worst hold slack is +7.6 ps
+  at SS and +8.5 ps at FF.
 * The locked cell limits are twice the specification's estimates.
 * Surviving mutants: one at the top and three in the tile with the main
   bench alone, of which the tile's own bench catches two. The third is the
@@ -212,7 +240,6 @@ cells, top and all                 29,702, 265,846     29,702, 265,846     29,70
 5 Open items
 ============
 
-Nothing is listed in ``signoff/pending``. Release 1.0.1 waits for a release
-run that finishes: run 20 signed off the tile, and the top's flow, own
-checks, sign-off and hand-off remain. The top's hand-off SDC has not yet
-been written or read.
+Nothing is listed in ``signoff/pending``. Release 1.0.1 waits for its
+release run, one ``make signoff THREADS=8 RELEASE=1`` from a clean checkout
+of commit ``72c820a`` or later.

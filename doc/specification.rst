@@ -55,17 +55,17 @@ count                           estimate    measured     source
 ==============================  ==========  ===========  =================
 tile, placed                    28,000      27,947       D = 18 trial
 tile, routed                    28,000      29,518       tile run 9
-top, synthesized                17,000      21,979       top synthesis
-top, routed                     17,000      29,702       top run 16
-unique cells (tile and top)     45,000      59,220       runs 9 and 16
-all cells (8 tiles and top)     241,000     265,846      runs 9 and 16
+top, synthesized                17,000      22,064       run 22
+top, routed                     17,000      30,102       run 22
+unique cells (tile and top)     45,000      59,620       runs 9 and 22
+all cells (8 tiles and top)     241,000     266,246      runs 9 and 22
 ==============================  ==========  ===========  =================
 
 The top's synthesized count is over the estimate mainly because of the cube
 banks, whose read-modify-write adders and bypass multiplexers the estimate
-did not count. From synthesis to routing the top grows by 7,723 cells. Of
-these, 3,791 are hold buffers inserted after the clock tree and 188 more
-were inserted in the repair of the routed top (top run 16). The SRAM
+did not count. From synthesis to routing the top grows by 8,038 cells. Of
+these, 3,895 are hold buffers inserted after the clock tree and 216 more
+were inserted in the repair of the routed top (run 22). The SRAM
 inputs need 50 ps of hold at every corner. The clock tree, the SRAM clock
 delay buffers, timing repair and the port buffers make up the rest.
 

@@ -143,3 +143,116 @@ Tile detailed routing took the same seven iterations on both machines, with
 (run 21) and 9,345 s (other machine), against 3,155 s in run 19. The last
 iterations work off 33 violations on one thread or two, so the time follows
 the speed of one core. Run 19 did not record its iterations.
+
+4 Run 22: the top rebuilt with the register port's reset mend
+=============================================================
+
+4.1 Run
+-------
+
+Commit ``904b8c8`` changed the top's RTL: ``rst_n`` is sampled on ``cfg_clk``
+first, and the register port closes before the compute domain enters reset
+(design review, finding S5). The layout of release 1.0 therefore no longer
+stands for the RTL, and the top was laid out again. Run 22 is one ``make
+signoff THREADS=8 RELEASE=1 RECORD=1`` from a clean clone of commit
+``3da0f31``, started at 18:58 UTC on 25 December 2026 on a new machine of the
+same kind, with ``build/`` a link to a new empty folder. Its phases are given
+in the following table.
+
+=============================  ========  ===================================================
+phase                          time (s)  result
+=============================  ========  ===================================================
+tile flow                      3,759     tile DEF sha256 ``ae0848...a848``, as runs 20 and 21
+tile sign-off beside top flow  6,582     top flow complete; both sign-offs stopped at once
+own checks                     2,277     every own check passed
+top sign-off                   3         stopped at once
+hand-off                       107       ``HANDOFF FAIL``: no sign-off report to compare with
+=============================  ========  ===================================================
+
+Both sign-off runs stopped with::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+since a release compares its figures with ``runs/signoff.csv`` and may not
+write it. ``RECORD=1`` had been given because the new layout moves the top's
+figures. Commit ``8ee930b`` makes ``make`` refuse the two flags together
+before any stage. The layout stages and own checks do not read the flags, so
+the build stands, and the sign-off runs were made on it afterwards, from a
+clean clone of a later commit whose build inputs equal ``3da0f31``'s.
+
+The top's own stages took 30 s (synthesis), 197 s (floorplan), 134 s
+(placement), 137 s (clock tree and shift hold), 856 s (global routing),
+2,234 s (detailed routing, 0 violations), 2,573 s (routed repair: 216 hold
+buffers, then routing again) and 288 s (final). The final top DEF has the
+sha256 ``7c4690a862deab71810bc878dc7a7a60bd37697f627a04c5e7173040edc331c6``.
+
+4.2 Tile sign-off and a bench fault at gate level
+-------------------------------------------------
+
+The first tile sign-off at the release bars (commit ``3da0f31``'s bench)
+passed every check but gatesim, which failed all 20 gate-level runs from a
+start of all ones::
+
+    fail synth/test=workload,seed=1: fails from ones: BENCH FAIL 11 mismatches, first: power-up and reset values: dma_valid is 1 at clk edge 5 after rst_n fell
+
+The bench counted the power-up reset from time 0, where the compute domain
+now takes ``rst_n`` at ``cfg_clk`` edge 2; RTL simulation starts at zero and
+never showed it. Commit ``851b685`` counts from the first sample on
+``cfg_clk`` (``runs/function.rst``). The tile sign-off at that commit then
+gave::
+
+    SIGNOFF PASS corr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+4.3 Top sign-off
+----------------
+
+The top sign-off at the release bars at commit ``851b685`` passed 29 checks
+and failed the record alone::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail excepted_endpoints: 280, recorded as 276 (within 0.02)
+
+The four new endpoints under the clock-crossing and raw-reset delay bounds
+belong to the new synchroniser. The top's figures were then written to
+``runs/signoff.csv`` by a run of their own (``--record`` with the checks that
+give them), and the release sign-off was made again on the same build.
+
+The record run gave ``N/A record 14 figures were written to
+runs/signoff.csv, not compared``, and commit ``72c820a`` holds the file.
+From a clean clone of that commit, on run 22's build, the two release
+sign-offs and the hand-off gave::
+
+    SIGNOFF PASS corr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS corr_top: 30 passed; not applicable: lock, frozen, antenna, faults
+    HANDOFF PASS 30 files
+
+Each of the hand-off's twelve timing sessions equalled sign-off's worst
+setup and hold to 0.01 ps. At the top this is the first time the sessions
+ran. The main figures of the top are given in the following table beside
+release 1.0's.
+
+==================================  ====================  ===================
+figure                              release 1.0, run 19   run 22
+==================================  ====================  ===================
+top setup at SS (sign-off)          +43.6 ps              +39.5 ps
+top hold, worst (sign-off)          +2.7 ps at FF         +7.6 ps at SS
+top power at TT                     211.4 mW              211.3 mW
+top IR drop, VDD                    1.40%                 1.40%
+flat setup SS, hold FF              +30.3, +2.7 ps        +31.2, +8.5 ps
+flat insertion, skew at SS          515.6, 81.2 ps        511.5, 83.6 ps
+top cells, all cells                29,702, 265,846       30,102, 266,246
+synthesized top cells               21,979                22,064
+scan flip-flops, chain 8            33,326, 72            33,328, 74
+==================================  ====================  ===================
+
+Scan chains 1 and 3 now leave ``scan_out`` in phase, because the new
+placement gave them an even number of flip-flops (4,158 and 4,154), each of
+which inverts.
+Every own check passed: ``XCHECK PASS`` on RTL and netlists, ``SCAN PASS``
+on all nine top chains and both tile chains, the six flat timing sessions,
+the three clock reports and the cell report.
+
+This is not a release run, because sign-off and hand-off ran outside the
+``make signoff`` run that built the layout. Release 1.0.1 waits for one
+``make signoff THREADS=8 RELEASE=1`` from a clean checkout of ``72c820a`` or
+later, which takes about 3.7 hours on this machine.

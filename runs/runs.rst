@@ -47,12 +47,18 @@ no.   run                                   stage       WNS      TNS      hold  
 21    make signoff RELEASE=1 of 4789116     tile        +58.3    0        +10.2   0         0    4,000 um2    release_run_1_0_1.rst
       beside run 20, stopped in the top's   sign-off
       detailed routing
+22    make signoff RELEASE=1 RECORD=1 of    sign-off    +39.5    0        +7.6    0         0    4,652 um2    release_run_1_0_1.rst
+      3da0f31, top rebuilt for the reset
+      change; sign-off in runs of its own
 ====  ====================================  ==========  =======  =======  ======  ========  ===  ===========  ==============================
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``e5015a5`` (D = 18). The routed runs 8 and 9
+The RTL was frozen at commit ``e5015a5`` (D = 18). After release 1.0 the
+top's reset synchronisers changed at commit ``904b8c8`` (design review,
+finding S5), and run 22 laid the top out again; the tile's RTL is that of
+the freeze. The routed runs 8 and 9
 called for no RTL change: the tile's findings were in the scan stitch and the
 sign-off configuration. With the freeze, the top outline is the one derived
 from the placed tile and the row stack at 2:1 (522.18 x 261.09 um, design
@@ -73,15 +79,14 @@ placed tile's views. The timed run is given in the following table.
 ==============  ==========================================================
 item            value
 ==============  ==========================================================
-commit          ``2080893``
+commit          ``3da0f31``
 command         ``.ci/run`` on a fresh clone, empty build folder, empty HOME,
                 at nice 10
 result          ``ci: 6 of 6 targets passed``, exit 0
-wall time       1,466 s, beside the tile detailed routing of runs 20 and 21
-                on the same 15 cores (8 threads each); 854 s on ``c5aef52``
-                beside one build's tile flow
+wall time       1,025 s, beside the tile flow of run 22 on the same 15
+                cores; 1,466 s on ``2080893`` beside two tile routings
 before          60 to 95 minutes, with the tile routed to its views
 ==============  ==========================================================
 
-The bench, coverage and mutants at both levels took about 12 minutes of it
-(top mutants 379 s, tile mutants 128 s).
+The bench, coverage and mutants at both levels took about 10 minutes of it
+(top mutants 354 s, tile mutants 107 s).

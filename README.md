@@ -7,81 +7,87 @@ over 32 lags, and streams the 64-pair by 32-lag cube of 32-bit counters out
 after each frame. It is one ASAP7 hard macro at 1.06 GHz: eight hardened
 tiles (`corr_tile`) under a top level (`corr_top`) with sixteen 64 x 64 SRAMs.
 
-<img src="runs/corr_top_map.png" alt="corr_top after detailed routing: cell area and track usage per 2 um bin" width="600">
+<img src="runs/corr_top_map.png" alt="corr_top final: cell area and track usage per 2 um bin" width="600">
 
-The map shows the top of run 20 after detailed routing, before the routed
-repair: cell area and signal track usage per 2 um bin, the eight tiles and
-sixteen SRAMs as outlines, the channels with their widths, the top modules
-where their flip-flops cluster and the pins on the west and south edges.
-`flow/scripts/layout_map.py` drew it from `build/corr_top/5_2_droute.odb`
-(`make top-image-map` draws the final database). The routed layer pictures
-are `runs/corr_top_routed.png` and `runs/corr_tile_routed.png`.
+The map shows the final top of run 22: cell area and signal track usage per
+2 um bin, the eight tiles and sixteen SRAMs as outlines, the channels with
+their widths, the top modules where their flip-flops cluster and the pins on
+the west and south edges. `make top-image-map` draws it with
+`flow/scripts/layout_map.py` from `build/corr_top/final/corr_top.odb`. The
+routed layer pictures are `runs/corr_top_routed.png` and
+`runs/corr_tile_routed.png`.
 
 The targets are compared with the measured results in the following table.
-Run numbers refer to `runs/runs.rst`; sign-off figures are those recorded in
-`runs/signoff.csv`.
+Run numbers refer to `runs/runs.rst`. The tile's layout is that of tile run
+9, rebuilt unchanged in run 22, and the top's is that of run 22. Sign-off
+figures are those recorded in `runs/signoff.csv`.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV | 943 ps period | tile +58.3 ps, top +43.6 ps (sign-off, extracted) | runs 9, 16; release run 19 `c5aef52` |
-| hold at SS, TT, FF | no negative slack | tile +10.2 ps, top +2.7 ps worst (FF, sign-off) | runs 9, 16 |
-| flat timing, top and tiles | met | every mode and corner; setup +30.3 ps at SS, hold +2.7 ps at FF | run 16, `make flat-timing` |
-| clock insertion, skew | at most 595 ps, 100 ps | 515.6 ps and 81.2 ps at SS (flat, extracted) | run 16, `make clock-report` |
-| utilization | tile 54% square, top 52% at 2:1 | tile 55.29%, 87.21 um square; top 52.04%, 522.18 x 261.09 um | runs 9, 16 |
-| cells | about 241,000 placed | 265,846 (8 x 29,518 tile cells and 29,702 top cells) | runs 9, 16, `make cell-report` |
-| SLVT share | at most 28% | 0.42% over top and tiles | runs 9, 16, `make cell-report` |
-| static IR drop | tile 0.4%, top 1.6% | tile 0.31%, top 1.40% VDD and 1.38% VSS | runs 9, 16 (sign-off ir) |
-| power, workload at TT | - | 211 mW (sign-off) | run 16 |
-| DRC, LVS | clean | clean at both levels (sign-off drc, lvs) | runs 9, 16 |
-| scan | full scan, one clock domain a chain | 9 chains, 33,326 scan flops; shift simulation passes | run 16, `make top-scan` |
+| setup at SS, 5% OCV | 943 ps period | tile +58.3 ps, top +39.5 ps (sign-off, extracted) | run 22 |
+| hold at SS, TT, FF | no negative slack | tile +10.2 ps (FF), top +7.6 ps (SS) worst (sign-off) | run 22 |
+| flat timing, top and tiles | met | every mode and corner; setup +31.2 ps at SS, hold +8.5 ps at FF | run 22, `make flat-timing` |
+| clock insertion, skew | at most 595 ps, 100 ps | 511.5 ps and 83.6 ps at SS (flat, extracted) | run 22, `make clock-report` |
+| utilization | tile 54% square, top 52% at 2:1 | tile 55.29%, 87.21 um square; top 52.07%, 522.18 x 261.09 um | run 22, `make cell-report` |
+| cells | about 241,000 placed | 266,246 (8 x 29,518 tile cells and 30,102 top cells) | run 22, `make cell-report` |
+| SLVT share | at most 28% | 0.44% over top and tiles | run 22, `make cell-report` |
+| static IR drop | tile 0.4%, top 1.6% | tile 0.31%, top 1.40% | run 22 (sign-off ir) |
+| power, workload at TT | - | 211 mW (sign-off) | run 22 |
+| DRC, LVS | clean | clean at both levels (sign-off drc, lvs) | run 22 |
+| scan | full scan, one clock domain a chain | 9 chains, 33,328 scan flops; shift simulation passes | run 22, `make top-scan` |
 | throughput | 1.0 slot word a cycle | 1.0 (`bench_slots_per_cycle`) | bench, test=workload |
 | coverage | 90% lines and branches | top 99.6% and 99.0%, tile 100% and 100% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | passed at both levels | sign-off mutants |
 
 ## Status
 
-The design is **signed off** and released as **1.0**, which is commit
-`4789116` on main, which the tag `v1.0` marks. Its release run, run 19, was one
-`make signoff THREADS=8 RELEASE=1` from a clean checkout of commit `c5aef52`
-with an empty build folder (the commits after it change only documents that
-the build does not read). It gave `SIGNOFF PASS corr_tile: 27 passed` and
-`SIGNOFF PASS corr_top: 30 passed` under the release bars, every own check
-passed, and `make handoff` gave `HANDOFF PASS 24 files`
-(`runs/release_run.rst`, 221 minutes). The releases are listed by commit at
-the head of `doc/release_notes.rst`.
+Both levels pass sign-off under the release bars on the build of run 22,
+and every own check passed on it, but not yet within one `make signoff` run
+(below). The
+register port closes before the compute domain enters reset, so no access
+is acknowledged while that domain is in reset (interface specification,
+section 7.1). This changed the top's RTL at commit `904b8c8`, and the top
+was laid out again.
 
-Release 1.0.1 is prepared but **not released**. It writes the hand-off SDC
-of each level for each mode and corner, which a timer reads without any
-other file, and it corrects the documents. The layout stays that of 1.0.
-Its release run, run 20 from a clean checkout of `2080893`, signed off the
-tile (`SIGNOFF PASS corr_tile: 27 passed`) and built the final top, but its
-remaining phases take longer than the session that started them on this
-machine, whose tile detailed routing took 7,547 s against 3,155 s in run 19
-(`runs/release_run_1_0_1.rst`). The hand-off code also changed after
-`2080893`, so the next release run must be made at a later commit. On run 20's tile, the hand-off's six timing
-sessions on the hand-off SDC alone equalled sign-off's worst setup and hold
-in both modes at every corner. At the top only the SDC writing ran, since
-run 20's top sign-off was not reached.
+Run 22 was one `make signoff THREADS=8 RELEASE=1 RECORD=1` from a clean
+clone of commit `3da0f31` with an empty build folder (`runs/release_run_1_0_1.rst`,
+section 4). It built both levels to GDS and views and passed every own
+check (four-state check on RTL and netlists, scan shift of both levels,
+flat timing, clock report, cell report). Its sign-off phases stopped at once,
+because signoff writes no record in a release run, and `make` now refuses
+that combination before any stage. The sign-off runs were then made on run
+22's build from clean clones of later commits, whose build inputs equal
+those of `3da0f31`. The top's new figures were recorded in a run of their
+own, and the release sign-offs at commit `72c820a` gave:
 
-A rebuild on another machine of the same kind is exact in its layout. Run
-20, run 21 (a clean rebuild of `4789116` here) and a rebuild of `4789116` on
-another machine, as reported with that rebuild, all gave the tile DEF
-sha256 `ae0848202a9e...a848`, and
-every tile stage output of runs 20 and 21 has the same sha256. The GDS and
-SPEF files differ in sha256 only by the times written into them, and
-`scripts/gds_compare.py` finds the two GDS files the same. Run 19 recorded
-no hash, and the top has not been rebuilt on this machine.
+    SIGNOFF PASS corr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS corr_top: 30 passed; not applicable: lock, frozen, antenna, faults
 
-The RTL is frozen at commit `e5015a5`. The outline of each level is held
-as a locked `die_area_um2` goal. Nothing is listed in `signoff/pending`.
-CI took 1,466 s on `2080893`, at nice 10 beside two full builds (`runs/runs.rst`).
+`make handoff` on the same build then gave `HANDOFF PASS 30 files`, and
+each of its twelve timing sessions on a hand-off SDC alone equalled
+sign-off's worst setup and hold to 0.01 ps, at the top for the first time.
+
+The tile's layout is unchanged: its final DEF has the sha256
+`ae0848202a9e...a848` in run 22, as in runs 20 and 21 and in a rebuild on
+another machine. The top's final DEF has the sha256 `7c4690a862de...31c6`.
+
+Release 1.0 (commit `4789116`, tag `v1.0`) holds the old register port.
+Release 1.0.1, with the reset change and the hand-off SDC that reads alone,
+is **not yet released**: its release run must be one `make signoff
+THREADS=8 RELEASE=1` from a clean checkout of commit `72c820a` or later,
+which was not made. The releases are listed by commit in
+`doc/release_notes.rst`.
+
+The outline of each level is held as a locked `die_area_um2` goal. Nothing
+is listed in `signoff/pending`. CI took 1,025 s on `3da0f31` (`make ci`,
+6 of 6 targets).
 
 ## Notes
 
 - The locked cell limits (56,000 a tile and 34,000 at the top) are twice
   the specification's estimates of 28,000 and 17,000, so the size bar of 1.5
   times the estimate is looser than meant. The tile synthesizes to 29,540
-  cells and the top to 21,979. The design specification, section 1.2, gives
+  cells and the top to 22,064. The design specification, section 1.2, gives
   the counts and their causes.
 - Sign-off judges the SRAMs' power at 8.33 mW each: it adds the limits'
   2.5 mW to the 5.83 mW that the platform's SRAM Liberty already gives. The
@@ -91,10 +97,10 @@ CI took 1,466 s on `2080893`, at nice 10 beside two full builds (`runs/runs.rst`
   every top timing figure that includes an SRAM arc is an estimate.
 - Surviving mutants are listed in the function record (`runs/function.rst`).
   The release sign-off, which counts the design's main bench alone, leaves
-  one at the top and three in the tile (survivors 4, 92 and 107 of run 20).
+  one at the top and three in the tile (survivors 4, 92 and 107 of run 22).
   The tile's own bench catches the first two. The third changes the reset
   value of the history's write pointer, which cannot be seen.
-- The top's hold margin is thin: +2.7 ps at FF.
+- The top's hold margin is +7.6 ps at SS and +8.5 ps at FF (run 22).
 
 ## Tools
 
@@ -126,7 +132,10 @@ report, cell report), then the top's sign-off alone, collects the
 hand-off views into `build/handoff/` with `make handoff`, and lists the
 layout hashes with `make signoff-hashes`. Reports are under
 `build/signoff/`, and the wall time of each phase in
-`build/signoff/phases.txt`.
+`build/signoff/phases.txt`. `RECORD=1` writes the sign-off figures to
+`runs/signoff.csv` after a change that moves them. A release run compares
+its figures with that file, so the two flags cannot be combined: record in a
+run of its own, commit the file, then make the release run.
 
 Other targets are given in the following table.
 
