@@ -79,12 +79,12 @@ placed tile's views. The timed run is given in the following table.
 ==============  ==========================================================
 item            value
 ==============  ==========================================================
-commit          ``3da0f31``
-command         ``.ci/run`` on a fresh clone, empty build folder, empty HOME,
-                at nice 10
+commit          ``f90ca42``
+command         ``.ci/run`` on a fresh clone, empty build folder, empty HOME
 result          ``ci: 6 of 6 targets passed``, exit 0
-wall time       1,025 s, beside the tile flow of run 22 on the same 15
-                cores; 1,466 s on ``2080893`` beside two tile routings
+wall time       784 s on an idle machine; 1,025 s on ``3da0f31`` at nice 10
+                beside the tile flow of run 22, and 1,466 s on ``2080893``
+                beside two tile routings
 before          60 to 95 minutes, with the tile routed to its views
 ==============  ==========================================================
 

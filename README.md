@@ -43,11 +43,10 @@ figures are those recorded in `runs/signoff.csv`.
 
 Both levels pass sign-off under the release bars on the build of run 22,
 and every own check passed on it, but not yet within one `make signoff` run
-(below). The
-register port closes before the compute domain enters reset, so no access
-is acknowledged while that domain is in reset (interface specification,
-section 7.1). This changed the top's RTL at commit `904b8c8`, and the top
-was laid out again.
+(below). The register port now closes before the compute domain enters
+reset, so no access is acknowledged while that domain is in reset
+(interface specification, section 7.1). This changed the top's RTL at
+commit `904b8c8`, and the top was laid out again.
 
 Run 22 was one `make signoff THREADS=8 RELEASE=1 RECORD=1` from a clean
 clone of commit `3da0f31` with an empty build folder (`runs/release_run_1_0_1.rst`,
@@ -79,8 +78,9 @@ which was not made. The releases are listed by commit in
 `doc/release_notes.rst`.
 
 The outline of each level is held as a locked `die_area_um2` goal. Nothing
-is listed in `signoff/pending`. CI took 1,025 s on `3da0f31` (`make ci`,
-6 of 6 targets).
+is listed in `signoff/pending`. CI took 784 s on `f90ca42` (`make ci`,
+6 of 6 targets, on an idle machine); the commit after it changes documents
+alone.
 
 ## Notes
 
